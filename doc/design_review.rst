@@ -1,0 +1,121 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had only the
+requirements and the plan. Each fault below was shown with a failing case,
+and the plan was changed before the RTL was written. A second set of cases
+(R-1 to R-5) was found later by reading the plan against the requirements.
+The last column names the bench run or flow run that covers each one. A run
+marked "open" has not yet shown the fix.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-1
+     - A spill to a neighbour took six cycles against a limit of four: spill_out, output register, neighbour input register, destination register, tile input register, write
+     - high
+     - No ``spill_in`` register in the tile, and neighbour inputs feed the destination selects unregistered. Three cycles inside the cluster, four across
+     - bench ``spills`` (every latency, on time and one step early) and ``neighbour`` (cycles at the pins); timing of the neighbour pin to the farthest destination register at the first top placement
+   * - DR-2
+     - ``instr_run`` high for one cycle captured the word but clocked X a step late, so an in-place add ran twice
+     - high
+     - Run bit piped with the word; fetch and execute root gates; every X write qualified by the run bit of the word in X
+     - bench ``control`` (single step, last step before a halt, in-place add, schedule of length 1)
+   * - DR-3
+     - Per-gate enable flops kept the gated share under 90% (87.9% in a tile)
+     - high
+     - Leaf enables decoded from existing flops and valids; enable flops only on root gates
+     - gated-share script on the final netlist, per level (open)
+   * - DR-4
+     - A registered ``link_out_ready`` halved the output link, and a vector every second step overflowed the FIFO
+     - medium
+     - ``link_out_ready`` drives the output register's load; overflow is dropped with a sticky flag; host pacing rule in the interface note
+     - bench ``output`` (full rate with ready toggling, overflow with ``vector_drop``)
+   * - DR-5
+     - The 512-bit word had no room for the tile field
+     - medium
+     - Sixteen 30-bit slice fields and a 32-bit tile field at the centre; spill and state requests share one group and entry field
+     - encoding table in the interface note, used by the model and every case
+   * - DR-6
+     - Synchronous reset never reached gated flops, so a destination register rewrote an entry every cycle
+     - high
+     - Every enable ORed with the synchronized reset; reset at least four cycles at the gates; valid registers enabled on their own valid
+     - bench ``reset_core`` and ``reset_link``; four-state simulation (open)
+   * - DR-7
+     - Spills landing during a halt made step and run disagree
+     - high
+     - Halts drain; the compiler never reads an entry between a write's issue and its landing; ``sched_start`` added
+     - bench ``control`` (one schedule run straight and stepped)
+   * - DR-8
+     - A waiting configuration access blocked HALT
+     - high
+     - Control packets never wait behind the holding slot, and a waiting access completes once halted
+     - bench ``control`` (bank busy every cycle, configuration write, HALT)
+   * - DR-9
+     - Four scan chains could not hold a 24-entry tile
+     - medium
+     - Five chains a tile, at most 48 at the top
+     - scan shift simulation on the final netlist, with chain lengths (open)
+   * - DR-10
+     - Neighbour ports accepted spills during this cluster's reset
+     - medium
+     - ``spill_*_in_ready``, low in reset; the sender drops and sets ``neighbour_drop``
+     - bench ``reset_core`` and ``neighbour``
+   * - DR-11
+     - The top's IR share could not hold over the tile row with one source point a bump
+     - high
+     - 2.0% top and 0.4% tile; bumps feed M9 over 16 um pads; M8 and M9 straps lined up with the bumps
+     - signoff ir at both levels, IR maps of both rails (open)
+   * - DR-12
+     - SRAM power was counted twice
+     - medium
+     - Added macro power is the stated figure less the Liberty's own in the workload
+     - per-macro power lines in the run record (open)
+   * - R-1
+     - A halt packet reached two clusters in different cycles, so their steps drifted apart with no flag
+     - high
+     - Every change of the run state takes place on a ``sched_start`` strobe; RUN and HALT only arm it
+     - bench ``control`` (HALT and RUN take effect only at the strobe)
+   * - R-2
+     - The write root gate opened one edge late for a spill into a halted tile, so the write was lost
+     - high
+     - ``spill_in_valid`` and ``state_rsp_valid`` feed the write gate's enable directly, ORed with the registered run bit
+     - every case: the state files are loaded by ENTRY_WRITE into halted tiles and read back
+   * - R-3
+     - A halt stuck behind two accesses that wait for a destination register the run fills every step
+     - high
+     - One holding slot, and decoding goes on past it; host rule of one access in flight while running, seen through ``access_pending``
+     - bench ``control`` (the DR-8 case within the host rule); the two-access case breaks the rule and is not tested
+   * - R-4
+     - A reset of one domain in mid-packet left the decoder and the host out of step
+     - medium
+     - The link-domain framer marks the first beat of each packet and survives a core reset; the decoder is cleared on either reset and restarts at a first beat
+     - bench ``reset_core`` and ``reset_link`` (reset in mid-packet, then the next packet)
+   * - R-5
+     - The neighbour input path has about 250 ps less than the tile's spill output path for the same distance and select
+     - medium
+     - Timed at the first top placement, from the neighbour pin to the destination register above tile 7
+     - top placement timing report (open)
+
+Not taken as proposed:
+
+- DR-7. Freezing every pipeline stage on non-step cycles was rejected. Halts
+  drain instead, under the compiler rule, because configuration writes must
+  still reach the state files while the schedule is halted.
+- DR-4. Stalling the schedule on a nearly full output FIFO was rejected,
+  because a stall in one cluster would break lockstep with its neighbours. The
+  drop, the flag and the host pacing rule stay.
+- R-1. A level ``sched_run`` in place of ``sched_start`` was not needed. The
+  strobe already reaches every cluster in one cycle, and making halts and
+  starts wait for it gives the same lockstep.
+- R-3. A deeper holding queue was not added. One slot with a host rule and a
+  status bit gives the same guarantee, and the queue would fail the same way
+  one access later.
+- R-5. Registering neighbour spills partway along the spine is kept in
+  reserve until the placed timing shows that the path fails.

@@ -1,0 +1,213 @@
+Tailwind-SPA cluster specification
+===================================
+
+Tailwind-SPA is the slice processor array cluster of an emulation compute
+chip. A compiler splits the wide operators of an RTL design into 8-bit slices
+and writes a fixed schedule for them. The cluster runs that schedule: every
+cycle each of its 128 slice processors executes one slice operation. Twelve
+clusters make up the chip, and they run in lockstep so that spills between
+neighbours land at fixed steps.
+
+The cluster is built in ASAP7 with OpenROAD-flow-scripts. It has two levels:
+eight hardened ``spa_tile`` instances, all R0, and the top ``spa_cluster``,
+which owns the 20 SRAM macros and the shared units. What is seen at the ports
+is specified in the interface note (Tailwind-SPA interface), which the bench
+and the reference model follow.
+
+Units
+-----
+
+Tile (``spa_tile``). Sixteen slices, each with a state file of
+``STATE_ENTRIES`` bytes, an 8-bit ALU with carry in and out, a shifter whose
+spilled bits go to the crossbar, and a comparator partial. A segmented carry
+lookahead spans each group of eight slices. A registered 16 x 16 crossbar moves
+spills and compare partials between the tile's slices. The port registers
+(spill out, state request) and the crossbar form a strip along the north edge,
+and the instruction register a strip along the south edge.
+
+Top (``spa_cluster``):
+
+- Sequencer with one program counter, replicated once per column so that the
+  SRAM address and ``instr_run`` of each tile come from a register beside it.
+- Sixteen ``fakeram7_256x256`` instruction SRAMs, a pair per tile. The pair
+  gives the 512-bit word of one step, and its ``rd_out`` pins feed the tile's
+  ``instr_word`` pins directly.
+- One 256-bit staging register per column, loaded from the 64-bit
+  configuration bus in four beats.
+- The cross-tile spill network: one destination register beside each tile,
+  the east and west output registers at the ends of the spine, and the host
+  register at the centre.
+- The state arbiter and four ``fakeram_256x64`` state banks at the spine
+  centre, with a request register per bank and a response register beside
+  each tile.
+- The host link: dual-clock FIFOs with Gray pointers, a link-domain framer,
+  the packet decoder, the configuration engine with its holding slot, the
+  output packer and the status register.
+- BIST: a March C- engine per column and one for the state banks, with the
+  read comparators beside the SRAM read pins.
+
+Pipeline
+--------
+
+A step passes three stages:
+
+============ ======== ======================================================
+Stage        Where    Work
+============ ======== ======================================================
+F (cycle c)  top      PC replica drives the SRAM address and ``instr_run``
+I (c+1)      top      SRAM read, ``rd_out`` valid 218 ps after the edge,
+                      captured by the tile's instruction register
+X (c+2)      tile     operand read, ALU, lookahead, shifter, comparator,
+                      state-file write at the end of the cycle
+============ ======== ======================================================
+
+The run bit travels with the word. ``instr_run`` loads the fetch enable flop,
+whose output opens the fetch gate in cycle c+1, and the run bit captured with
+the word qualifies every write, spill and request of X.
+
+Fixed latencies, derived from the registers on each path:
+
+======================================= ======== ==========================================
+Path                                    Cycles   Registers
+======================================= ======== ==========================================
+carry across a group of eight slices    1        none (inside X)
+spill, tile to tile in the cluster      3        spill_out, destination register, write
+spill, tile to a neighbour's tile       4        spill_out, east/west output register,
+                                                 neighbour's destination register, write
+state bank read, issue to landing       5        request, bank request, SRAM, response,
+                                                 write
+======================================= ======== ==========================================
+
+The requirement allows four cycles for a spill to any other tile, so the
+neighbour path uses the whole allowance. This is why the neighbour inputs are
+not registered at the pin and why the tile has no ``spill_in`` register.
+
+Clocks and modes
+----------------
+
+=========== ========= ======== ================== =====================
+Clock       Function  Shift    Uncertainty setup  Uncertainty hold
+=========== ========= ======== ================== =====================
+core_clk    1.250 ns  10.0 ns  40 ps              10 ps
+link_clk    1.600 ns  10.0 ns  50 ps              10 ps
+=========== ========= ======== ================== =====================
+
+The two clocks are asynchronous. Timing is signed off at SS (0.63 V, 100 C)
+for setup and hold and at FF for hold, with 5% OCV derates on cells and nets.
+The fakeram views are typical only, so their instances carry 10%. The
+crossings between the clocks are the link FIFOs (Gray pointers through
+two-flop synchronizers) and the reset synchronizers. They are bounded by
+``set_max_delay -ignore_clock_latency`` at one ``link_clk`` period.
+
+Port budgets count from the mean clock arrival at the port registers:
+
+================================= ============ =========================================
+Ports                             Budget       Reason
+================================= ============ =========================================
+link_in_*, link_out_*             640 ps       specification
+spill_east_*, spill_west_*        560 ps       specification
+sched_start                       560 ps       same as the other core-clock chip ports
+tile instr_*                      450 ps       218 ps SRAM clock to output, 8 um channel
+tile instr_run, core_rst_n        400 ps       replica register in the south band
+tile spill_out_* (output)         850 ps       top crosses up to 830 um and an 11-to-1
+                                               select to the destination register
+tile spill_in_* (input)           350 ps       destination register beside the tile
+tile state_req_* (output)         800 ps       up to 420 um to the bank request register
+tile state_rsp_* (input)          700 ps       response register beside the tile
+================================= ============ =========================================
+
+Clock gating
+------------
+
+Each tile has three root gates beside its clock pin. The fetch gate clocks the
+instruction register and opens on a flop loaded from ``instr_run``. The
+execute gate clocks the X-stage registers (crossbar, carry flags, port
+registers, response delay line). The write gate clocks the state-file array.
+Its enable is the registered run bit ORed with ``spill_in_valid`` and
+``state_rsp_valid`` straight from the pins. A flop that captured those valids
+would open the gate one edge too late for a spill into a halted tile. Leaf
+gates below the roots serve each state-file entry and crossbar register, with
+enables decoded from the instruction register and the port tags. Every enable
+is ORed with the synchronized reset, and a register that holds a valid is
+enabled on its own valid as well, so that the valid can clear. The top gates
+its staging, destination, response, bank request and BIST registers the same
+way.
+
+Resets
+------
+
+``core_rst_n`` and ``link_rst_n`` are asynchronous. Each is synchronized in
+its own domain (four stages for the core, so the reset lasts at least four
+cycles at the gates) and reaches the other domain through a synchronizer. The
+core reset is then piped through plain flops to every tile, so that all tiles
+leave reset in the same cycle. Only synchronizer flops have an asynchronous
+reset, and they are kept off the scan chains.
+
+Scan and BIST
+-------------
+
+Full scan uses ``SDFHx1``, swapped in after floorplan and stitched by
+placement. Each tile has five chains. The top has six ``core_clk`` chains and
+two ``link_clk`` chains, and passes the forty tile chains through, for 48 in
+all. Clock gates are ``ICGx1`` with ``SE`` on ``scan_en``. BIST is a March C-
+on all 20 macros at once, started by a configuration packet.
+
+Floorplan
+---------
+
+The tile is a rectangle of 3:2 at 56% final utilization. With the plan's
+estimate of 3,300 um2 of cells after scan and repair, the core is 5,900 um2,
+or 94 x 63 um. The outline is recomputed from the measured synthesis area
+(see Sizes below). Instruction pins are on the south edge on M5, each slice's
+30 bits under that slice's column, slice 0 at the west, and the tile field at
+the centre. Spill and state pins are on the north edge.
+
+The top is one row of the eight tiles, tile 0 at the west, with 10 um plain
+channels between them. Each tile's SRAM pair sits 8 um below it. The left
+SRAM is R180 and the right one MX, so that both pin edges face a 20 um inner
+channel under the tile's centre and ``rd_out`` lies at the top, nearest the
+tile. The pair is 2 x 33.25 + 20 = 86.5 um wide, which fits under a 94 um
+tile. A south band of about 30 um holds the PC replicas, staging registers,
+BIST engines and the configuration bus, with the link logic at its centre next
+to the link pins. North of the tiles the spine holds each destination register
+above its tile, the four state banks and the configuration engine at the
+centre (two banks facing two across a channel), and the east and west output
+registers at the ends.
+
+The width is 8 x 94 + 7 x 10 + 2 x 12 = 846 um, so the 2:1 outline is about
+846 x 423 um. The SRAM band (84 um), the tile row (63 um), the south band and
+the channels take about 200 um, and the spine gets the remaining height.
+
+Power and IR
+------------
+
+Static IR drop must stay within 3% per rail at 1.25 times the power-virus
+power. Drop is linear in current, so this is 3% / 1.25 = 2.4% at the
+power-virus power itself, which is what sign-off computes. The levels' drops
+add, so the 2.4% is shared as 2.0% for the top (bumps to the tile pins and the
+top's cells) and 0.4% for the tile (its M6 pins to its cells). The tile's
+short path from its pins drops about 0.2%, which leaves it half its share as
+margin.
+
+The tile grid has M1 and M2 rails, M5 straps and M6 straps, which are its
+power pins. The top has M5 straps over the SRAMs, M7 straps over everything
+and wide M8 and M9 straps for power only. VDD and VSS bumps each lie on a 50
+um pitch, offset by 25 um, and each feeds M9 through a 16 um square pad. The
+sources of the top's analysis are the M9 strap points under each pad.
+
+SRAMs count 5 mW (256 x 256) and 2 mW (256 x 64) in all. The fakeram Liberty
+already charges 1.345 pJ a clock edge, about 2.15 mW at 800 MHz for a macro
+clocked every cycle, so each macro's added power is the stated figure less
+what its Liberty gives in the workload.
+
+Sizes
+-----
+
+========================= ============== ================================
+Figure                    Plan estimate  Measured
+========================= ============== ================================
+tile cells                26,000         not yet measured
+top cells                 17,000         not yet measured
+tile outline              94 x 63 um     not yet measured
+top outline               846 x 423 um   not yet measured
+========================= ============== ================================
