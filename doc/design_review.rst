@@ -46,7 +46,7 @@ marked "open" has not yet shown the fix.
      - Synchronous reset never reached gated flops, so a destination register rewrote an entry every cycle
      - high
      - Every enable ORed with the synchronized reset; reset at least four cycles at the gates; valid registers enabled on their own valid
-     - bench ``reset_core`` and ``reset_link``; four-state simulation (open)
+     - bench ``core_reset`` and ``link_reset``; four-state simulation (open)
    * - DR-7
      - Spills landing during a halt made step and run disagree
      - high
@@ -66,7 +66,7 @@ marked "open" has not yet shown the fix.
      - Neighbour ports accepted spills during this cluster's reset
      - medium
      - ``spill_*_in_ready``, low in reset; the sender drops and sets ``neighbour_drop``
-     - bench ``reset_core`` and ``neighbour``
+     - bench ``core_reset`` and ``neighbour``
    * - DR-11
      - The top's IR share could not hold over the tile row with one source point a bump
      - high
@@ -96,7 +96,7 @@ marked "open" has not yet shown the fix.
      - A reset of one domain in mid-packet left the decoder and the host out of step
      - medium
      - The link-domain framer marks the first beat of each packet and survives a core reset; the decoder is cleared on either reset and restarts at a first beat
-     - bench ``reset_core`` and ``reset_link`` (reset in mid-packet, then the next packet)
+     - bench ``core_reset`` and ``link_reset`` (reset in mid-packet, then the next packet)
    * - R-5
      - The neighbour input path has about 250 ps less than the tile's spill output path for the same distance and select
      - medium

@@ -109,7 +109,7 @@ Word bits      Field
 ============== ==================
 30s+29:30s     slice s, s = 0..7
 271:240        tile field
-30s+59:30s+30  slice s, s = 8..15
+30s+61:30s+32  slice s, s = 8..15
 ============== ==================
 
 Slice field:
@@ -288,11 +288,14 @@ seen by a read issued by step n+1 or later. The tile keeps the destination of
 each read for four cycles, and writes it only if ``state_rsp_valid`` is high
 in cycle x+4. A read that lost arbitration gets no response.
 
-Compiler rule. The schedule never reads an entry between a write's issue and
-its landing: an entry that a spill from step n targets is not read in steps
-n+1 to n+2 (n+3 for a neighbour), and the destination of a read from step n
-is not read in steps n+1 to n+4. The bench keeps this rule in every run that
-compares results with the model.
+Compiler rule. The schedule never reads or writes an entry between a write's
+issue and its landing: an entry that a spill from step n targets is neither
+read nor written by steps n+1 to n+2 (n+1 to n+3 for a neighbour), and the
+destination of a read from step n is neither read nor written by steps n+1 to
+n+4. A schedule that keeps the rule ends in the same state whether it runs
+straight, halts and resumes, or runs step by step. The bench keeps the rule in
+every run, except where a run shows a latency by reading one step early on
+purpose; such a run is never halted or stepped.
 
 Where requests meet
 -------------------
@@ -339,7 +342,17 @@ nothing armed, or during reset or BIST, does nothing. Arming is cleared when
 acted on. RUN while running reloads the remaining count at the strobe.
 
 Halted means that no step has been issued for 8 cycles, so that every spill
-and response of the last step has landed. The schedule ends in the same state
+and response of the last step has landed. With the last step issued in cycle
+c, halted is 1 from cycle c+9. It is 0 while BIST runs and 1 after reset.
+``running`` in the status register is 1 while a step was issued in the last 8
+cycles.
+
+Arming details. There is one arm slot, and a later RUN or HALT replaces an
+earlier one that has not acted. A strobe that finds a HALT armed and nothing
+running clears it. A strobe during BIST is ignored and the arm is kept. RUN
+while running continues with no gap and counts N steps from the strobe.
+SET_LENGTH takes ``length - 1`` modulo 256, so 0 acts as 256; the host sends
+only 1 to 256. The schedule ends in the same state
 whether it ran straight through, was halted and resumed, or was stepped one
 step at a time (RUN with N = 1), provided that the compiler rule holds.
 
@@ -395,7 +408,13 @@ register shows ``access_pending`` at 0. Halted, accesses may follow each other
 freely.
 
 Responses (BANK_DATA, STATUS) enter the output FIFO in order of their packets,
-in cycles without a vector, and wait while the FIFO is full.
+in cycles without a vector, and wait while the FIFO is full. A BANK_READ keeps
+``access_pending`` at 1 until its BANK_DATA packet has entered the FIFO. The
+status word is taken when STATUS_READ is decoded. One STATUS packet can wait
+at a time, and a second STATUS_READ stops decoding until the first has entered
+the FIFO, so the host sends a STATUS_READ only after the previous STATUS
+packet has arrived. Bank accesses of the configuration engine wait while BIST
+runs.
 
 Output rate and the host pacing rule. The output link moves one beat per
 ``link_clk`` cycle while ``link_out_ready`` is high, so one packet per two
@@ -431,7 +450,10 @@ Bits        Name              Meaning
 63:52       ..                0
 =========== ================= ========================================================
 
-STATUS_CLEAR clears bits 4 to 10. A core reset clears everything else.
+STATUS_CLEAR clears bits 4 to 10, except a flag raised in the same cycle. A
+core reset clears bits 4 to 10 and then sets bit 9. Bit 10 is set while the
+link reset is seen in the core domain, so it survives a core reset that
+overlaps it. Bit 3 is the OR of bits 32 to 51.
 
 BIST
 ----

@@ -1,0 +1,78 @@
+{
+ "top": "spa_tile",
+ "files": [
+  "rtl/spa_clock_gate.sv",
+  "rtl/spa_group_lookahead.sv",
+  "rtl/spa_slice.sv",
+  "rtl/spa_state_file.sv",
+  "rtl/spa_crossbar.sv",
+  "rtl/spa_tile.sv"
+ ],
+ "inc": [],
+ "clocks": [
+  {
+   "port": "core_clk",
+   "period_ns": 1.25,
+   "target_ns": 1.25
+  }
+ ],
+ "reset": {
+  "port": "core_rst_n",
+  "active": "low",
+  "sync": true
+ },
+ "bench": {
+  "top": "spa_cluster_tb",
+  "files": [
+   "rtl/spa_sync.sv",
+   "rtl/spa_reset_sync.sv",
+   "rtl/spa_async_fifo.sv",
+   "rtl/spa_link_flush.sv",
+   "rtl/spa_link_framer.sv",
+   "rtl/spa_link_out.sv",
+   "rtl/spa_packet_decoder.sv",
+   "rtl/spa_config_engine.sv",
+   "rtl/spa_output_packer.sv",
+   "rtl/spa_status.sv",
+   "rtl/spa_link.sv",
+   "rtl/spa_core_reset.sv",
+   "rtl/spa_sequencer.sv",
+   "rtl/spa_pc_replica.sv",
+   "rtl/spa_sram_256x256.sv",
+   "rtl/spa_sram_256x64.sv",
+   "rtl/spa_march.sv",
+   "rtl/spa_instr_column.sv",
+   "rtl/spa_spill_destination.sv",
+   "rtl/spa_spill_network.sv",
+   "rtl/spa_state_arbiter.sv",
+   "rtl/spa_cluster.sv",
+   "tb/fakeram7_256x256.sv",
+   "tb/fakeram_256x64.sv",
+   "tb/spa_cluster_tb.sv"
+  ],
+  "inc": [],
+  "data": [
+   "tests/cases"
+  ],
+  "seconds": 40,
+  "instance": "dut.column[0].u_tile",
+  "plusargs": [
+   "+test=workload"
+  ]
+ },
+ "spec": "doc/spec.rst",
+ "model": "model/spa_model.py",
+ "macros": [],
+ "platform": "asap7",
+ "flow": {
+  "config": "flow/spa_tile/config.mk",
+  "sdc": [
+   "constraints/spa_tile.func.sdc"
+  ]
+ },
+ "goal": null,
+ "lineage": {
+  "kind": "own",
+  "documents": []
+ }
+}

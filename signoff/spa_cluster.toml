@@ -1,0 +1,47 @@
+include = "signoff/spa_cluster.limits.toml"
+design = "designs/spa_cluster.json"
+patience = 8
+
+[files]
+synth = "build/spa_cluster/results/asap7/spa_cluster/base/1_2_yosys.v"
+odb = "build/spa_cluster/results/asap7/spa_cluster/base/6_final.odb"
+gds = "build/spa_cluster/results/asap7/spa_cluster/base/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/spa_cluster.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/spa_cluster.shift.sdc"]
+
+[[macro]]
+name = "fakeram7_256x256"
+model = ["tb/fakeram7_256x256.sv"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["tb/fakeram_256x64.sv"]
+
+[[macro]]
+name = "spa_tile"
+lef = "build/spa_cluster/views/spa_tile.lef"
+gds = "build/spa_tile/results/asap7/spa_tile/base/6_final.gds"
+lib = { slow = "build/spa_cluster/views/spa_tile_slow.lib", typical = "build/spa_cluster/views/spa_tile_typical.lib", fast = "build/spa_cluster/views/spa_tile_fast.lib" }
+
+[[timing.port]]
+name = "sched_start"
+modes = ["func"]
+input_ns = [0.0, 0.560]
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "link_rst_n"]
+modes = ["func"]
+reason = "both resets are asynchronous pins, each synchronized in its own domain and in the other"
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and stitched after floorplan; the RTL ties the top's scan_out bits to 0"
