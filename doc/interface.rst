@@ -478,8 +478,11 @@ Core reset alone, in any state:
 - spills, requests, responses and vectors in flight are dropped
 - the decoder, the holding slot, BIST and the status register are cleared, and
   ``core_reset_seen`` is set
-- both link FIFOs are flushed, and ``link_in_ready`` is 0 until both domains
-  are out of reset and the flush is complete
+- ``link_in_ready`` falls in the cycle the reset pin falls, both link FIFOs
+  are flushed, and ``link_in_ready`` stays 0 until both domains are out of
+  reset and the flush is complete. A packet whose header has already left on
+  ``link_out`` is finished first, and ``link_out_valid`` never falls before
+  its beat is taken
 - ``spill_*_in_ready`` are 0
 - state files, crossbar registers, SRAM contents and the instruction register
   keep their values, except that an interrupted BIST leaves the macros
@@ -488,7 +491,9 @@ Core reset alone, in any state:
 Link reset alone:
 
 - both link FIFOs are flushed, ``link_out_valid`` is 0 and ``link_in_ready``
-  is 0 until both domains are out of reset and the flush is complete
+  is 0 until both domains are out of reset and the flush is complete (the
+  host's own link logic is reset with the cluster's, so a packet cut on
+  ``link_out`` is dropped on both sides)
 - the decoder drops any partial packet; an access already in the holding slot
   completes; ``link_reset_seen`` is set
 - the schedule keeps running, and vectors that meet a full or flushing FIFO
@@ -503,5 +508,7 @@ the cluster's. The host learns of each reset from ``core_reset_seen`` and
 
 Tile reset (``core_rst_n`` low at the tile) clears the run bits, the valid
 bits of ``spill_out``, ``state_req`` and the response delay line,
-``write_collision`` and the carry flags. It keeps the state files, the
-crossbar registers and the instruction register.
+``write_collision`` and the carry flags. It keeps the state files and the
+crossbar registers. Nothing is written into them at an edge where the tile's
+reset is low. The instruction register may load during reset, but no word
+loaded then is executed.
