@@ -2,10 +2,11 @@
 import argparse
 import os
 import random
+from collections import defaultdict
 
 from spa_isa import (
     ADD, AND, CMD_BEAT, CMD_DRAIN, CMD_END, CMD_IDLE, CMD_START, CMP, MASK64, MOV, NOT, NOP, OR,
-    ROUTE_EAST, ROUTE_HOST, ROUTE_TILE, ROUTE_WEST, SEL, SHL, SHR, SLICES, SUB, TILES, TileOp,
+    ROUTE_EAST, ROUTE_HOST, ROUTE_TILE, ROUTE_WEST, SEL, SHL, SHR, SLICES, STEPS, SUB, TILES, TileOp,
     SliceOp, XBAR_DATA, XBAR_FLAGS, XOR,
     bank_read, bank_write, bist_start, encode_word, entry_write, halt, instr_write, run,
     set_length, status_clear, status_read, word_half, write_expect, write_stim,
@@ -17,6 +18,7 @@ CASES = os.path.join(REPOSITORY, "tests", "cases")
 SETTLE = 40           # core cycles from the last configuration beat to a start
 BURST_VECTORS = 6     # vectors in one run, within the host pacing rule
 ZERO = 20             # operand code that reads 0
+LOAD_BLOCK = 150      # instruction packets between breaks in the host queue
 
 # Link timings of the robustness sweep. Every case must give the same beats
 # and the same final state under each of them.
@@ -123,6 +125,7 @@ class Case:
         self.checks = []
         self.marks = {}
         self.order_hazards_allowed = True
+        self.sram = {}             # (step, column, half) as last loaded
 
     def beats(self, beats):
         self.commands += [(CMD_BEAT, beat) for beat in beats]
@@ -139,12 +142,26 @@ class Case:
     def mark(self, name):
         self.marks[name] = len(self.commands)
 
-    def load(self, schedule, steps, columns=range(TILES), halves=(0, 1)):
+    def load(self, schedule, steps, columns=range(TILES), halves=(0, 1), changed_only=False):
+        count = 0
         for step in steps:
             for column in columns:
                 word = schedule.word(step, column)
                 for half in halves:
-                    self.beats(instr_write(column, half, step, word_half(word, half)))
+                    value = word_half(word, half)
+                    if changed_only and self.sram.get((step, column, half)) == value:
+                        continue
+                    self.sram[(step, column, half)] = value
+                    self.beats(instr_write(column, half, step, value))
+                    count += 1
+                    # The bench waits for its host queue to empty before each
+                    # other command, and a very long queue would hit its time-out.
+                    if count % LOAD_BLOCK == 0:
+                        self.idle(0)
+
+    def sram_cleared(self):
+        self.sram = {(step, column, half): 0 for step in range(STEPS) for column in range(TILES)
+                     for half in (0, 1)}
 
     def entry(self, tile, group, entry, value):
         self.beats(entry_write(tile, group, entry, value))
@@ -242,6 +259,17 @@ def expect_state(tile, group, entry, value, label):
     return check
 
 
+def checks_at(case, mark):
+    """Applies the checks so far to the state at mark instead of the final state."""
+    checks = case.checks
+    case.mark(mark)
+
+    def check(case, model):
+        earlier = prefix_model(case, mark)
+        return [problem for each in checks for problem in each(case, earlier)]
+    case.checks = [check]
+
+
 def expect_bank(bank, address, value, label):
     def check(case, model):
         got = model.banks[bank][address]
@@ -249,6 +277,458 @@ def expect_bank(bank, address, value, label):
             return [f"{label}: bank {bank} address {address} is {got}, expected {value:016x}"]
         return []
     return check
+
+
+# SWEEPS
+# A sweep reaches every tile, slice and entry in a few steps. Its result leaves
+# through the state banks, either as a full dump (every group entry of every
+# tile is written into a bank) or folded (each group adds its entries into one).
+
+SWEEP_OPS = (ADD, SUB, AND, OR, XOR, SHL, SHR, CMP, MOV, NOT, SEL)
+SWEEP_WEIGHTS = (4, 3, 1, 1, 2, 1, 1, 2, 1, 1, 1)
+AHEAD = 4             # sweeps read entries at least this far ahead of the landings
+DUMP_STEPS = 32       # one pass of a paired dump
+RESPONSE_STEPS = 64   # response sweep, tiles 0 to 3 first
+FOLD_STEPS = 19       # fifteen adds, then four steps of bank writes
+
+
+def settled(case):
+    """The model after the script so far, with every access and landing done."""
+    model, _ = simulate(case.commands + [(CMD_END, 0)], TIMINGS[0])
+    # The last ENTRY_WRITE leaves the holding slot a cycle before it is written.
+    model.advance_to(model.cycle + 4)
+    return model
+
+
+def in_flight(model, offset):
+    """(tile, slice, entry) that step offset of the next run must not read."""
+    step = model.steps_issued + offset
+    return {key for key, spans in model.windows.items() if any(first <= step <= last for first, last, _ in spans)}
+
+
+class Addresses:
+    """Address sources used so far in a case. Each case prefers its own quarter of
+    the (tile, slice, entry) space, so that the cases together reach more of it."""
+
+    def __init__(self, quarter):
+        self.quarter = quarter
+        self.used = set()
+
+    def preferred(self, tile, s, e):
+        return (e + 3 * s + tile) % 4 == self.quarter
+
+    def choose(self, rng, tile, candidates, taken=()):
+        """Pick (slice, entry, value) from candidates, with a value not yet taken."""
+        pool = [c for c in candidates if c[2] not in taken] or candidates
+        fresh = [c for c in pool if (tile, c[0], c[1]) not in self.used]
+        own = [c for c in fresh if self.preferred(tile, c[0], c[1])]
+        choice = rng.choice(own or fresh or pool)
+        self.used.add((tile, choice[0], choice[1]))
+        return choice
+
+
+def read_back(case, addresses):
+    for bank, address in addresses:
+        case.beats(bank_read(bank, address))
+    case.drain()
+
+
+def written_since(model, mark):
+    return list(dict.fromkeys(model.bank_log[mark:]))
+
+
+def new_state(case, rng):
+    for tile in range(TILES):
+        for group in range(2):
+            for entry in range(16):
+                case.entry(tile, group, entry, rng.getrandbits(64))
+
+
+def response_sweep(rng, model, first, used):
+    """Reads that load every group entry of every tile from the banks, tiles 0 to 3
+    first, four a step. Returns the schedule and the bank words it reads."""
+    schedule = Schedule()
+    taken = defaultdict(set)
+    reads = []
+    entries = model.entries
+    for half in (0, 1):
+        tiles = range(4 * half, 4 * half + 4)
+        targets = {}
+        for tile in tiles:
+            targets[tile] = [(group, entry) for group in range(2) for entry in range(entries)]
+            rng.shuffle(targets[tile])
+        for i in range(2 * entries):
+            step = first + 2 * entries * half + i
+            banks = list(range(4))
+            rng.shuffle(banks)
+            for tile, bank in zip(tiles, banks):
+                state = model.tiles[tile].state
+                # Entries already loaded or in flight cannot give the address byte.
+                loaded = {(8 * g + k, e) for g, e in targets[tile][:i] for k in range(8)}
+                candidates = [(s, e, state[s][e]) for s in range(SLICES) for e in range(entries)
+                              if (s, e) not in loaded]
+                addr_slice, addr_entry, value = used.choose(rng, tile, candidates, taken[bank])
+                taken[bank].add(value)
+                group, entry = targets[tile][i]
+                schedule.request(step, tile, 0, bank, addr_slice, addr_entry, group, entry)
+                reads.append((bank, value))
+
+                # While the response is written, the instruction register holds idle
+                # fields naming the same entry, which must not count as a collision.
+                for k in range(8):
+                    schedule.op(step + AHEAD, tile, 8 * group + k, NOP, entry, rng.randrange(32),
+                                rng.randrange(32), rng.randrange(4), rng.randrange(16), 0, rng.randrange(8))
+    return schedule, reads
+
+
+def paired_dump(rng, model, first, used):
+    """Tiles t and t + 4 write each of their group entries into bank t % 4 in the
+    same step. The lower tile wins, so the dump runs once with every tile and once
+    with tiles 0 to 3 quiet. Returns both schedules and the words to read back."""
+    schedule = Schedule()
+    taken = defaultdict(set)
+    reads = [[], []]
+    entries = model.entries
+    for tile in range(TILES):
+        bank = tile % 4
+        state = model.tiles[tile].state
+        words = [(group, entry) for group in range(2) for entry in range(entries)]
+        rng.shuffle(words)
+        for i in range(len(words)):
+            blocked = {(s, e) for t, s, e in in_flight(model, i) if t == tile}
+            pending = words[i:]
+            pick = next(w for w in pending if not any((8 * w[0] + k, w[1]) in blocked for k in range(8)))
+            pending.remove(pick)
+            words[i:] = [pick] + pending
+            candidates = [(s, e, state[s][e]) for s in range(SLICES) for e in range(entries) if (s, e) not in blocked]
+            addr_slice, addr_entry, value = used.choose(rng, tile, candidates, taken[bank])
+            taken[bank].add(value)
+            schedule.request(first + i, tile, 1, bank, addr_slice, addr_entry, *pick)
+            reads[tile // 4].append((i, bank, value))
+    second = Schedule()
+    second.words = {key: (slices, TileOp(**vars(tile_op))) for key, (slices, tile_op) in schedule.words.items()}
+    for i in range(2 * entries):
+        for tile in range(4):
+            second.parts(first + i, tile)[1].state_en = 0
+    return schedule, second, [(bank, value) for half in reads for _, bank, value in sorted(half)]
+
+
+def fold_schedule(rng, model, first, used):
+    """Each group adds its other entries into one with 64-bit adds, then every tile
+    writes its two sums into the banks, with addresses from the unchanged entries."""
+    schedule = Schedule()
+    entries = model.entries
+    adds = entries - 1
+    busy = [{e for _, _, e in in_flight(model, i)} for i in range(FOLD_STEPS)]
+    total = next(e for e in reversed(range(entries)) if not any(e in b for b in busy))
+    order = sorted((e for e in range(entries) if e != total),
+                   key=lambda e: max([i for i, b in enumerate(busy) if e in b], default=-1))
+    for i, entry in enumerate(order):
+        if entry in busy[i]:
+            raise SystemExit(f"fold: entry {entry} is still in flight at fold step {i}")
+        for tile in range(TILES):
+            for s in range(SLICES):
+                schedule.op(first + i, tile, s, ADD, total, total, entry, 0 if s % 8 == 0 else 2)
+
+    taken = defaultdict(set)
+    reads = []
+    for tile in range(TILES):
+        bank = tile % 4
+        state = model.tiles[tile].state
+        for group in range(2):
+            offset = adds + 2 * (tile // 4) + group
+            blocked = {(s, e) for t, s, e in in_flight(model, offset) if t == tile}
+            candidates = [(s, e, state[s][e]) for s in range(SLICES) for e in range(entries)
+                          if e != total and (s, e) not in blocked]
+            addr_slice, addr_entry, value = used.choose(rng, tile, candidates, taken[bank])
+            taken[bank].add(value)
+            schedule.request(first + offset, tile, 1, bank, addr_slice, addr_entry, group, total)
+            reads.append((offset, bank, value))
+    return schedule, [(bank, value) for _, bank, value in sorted(reads)]
+
+
+def fold_and_read(case, rng, first, used):
+    model = settled(case)
+    schedule, reads = fold_schedule(rng, model, first, used)
+    case.load(schedule, range(first, first + FOLD_STEPS), changed_only=True)
+    case.run(FOLD_STEPS)
+    read_back(case, reads)
+    case.status()
+
+
+def sweep_slice_op(rng, dst, a, b, ready):
+    """A random operation. ready: the slice's crossbar register holds a value."""
+    kind = rng.choices(SWEEP_OPS, SWEEP_WEIGHTS)[0]
+    if not ready and kind == SEL:
+        kind = MOV
+    cmode = rng.randrange(4) if ready or kind != CMP else rng.choice((0, 1, 3))
+    if kind == CMP and rng.random() < 0.3:
+        b = a
+    return SliceOp(kind, dst, a, b, cmode, shamt=rng.randrange(8))
+
+
+def alu_sweep(rng, model, first, used):
+    """Every slice writes entry k in step k, so each entry takes exactly one ALU
+    result. Spills and read responses land on entry k in step k and lose to it.
+    Returns the schedule and the bank words that its reads need."""
+    schedule = Schedule()
+    entries = model.entries
+    steps = entries
+    defined = {(t, s) for t in range(TILES) for s in range(SLICES) if model.tiles[t].xbar[s] is not None}
+    offsets = {(t, s): rng.sample(range(AHEAD, entries), 2) for t in range(TILES) for s in range(SLICES)}
+
+    # Each crossbar register loads eq = 1 once from a compare of equal operands,
+    # and lt = 1 once from a compare of 0 with an entry, and gives its flags to an
+    # add in the next step.
+    role = {}
+    for kind in ("equal", "less"):
+        for t in range(TILES):
+            for d in range(SLICES):
+                for k in rng.sample(range(steps - 1), steps - 1):
+                    s = (d + k) % SLICES
+                    if (k, t, s) not in role and (k + 1, t, d) not in role:
+                        role[(k, t, s)] = kind
+                        role[(k + 1, t, d)] = "flags"
+                        break
+
+    for k in range(steps):
+        for t in range(TILES):
+            chain = [rng.choice((ADD, SUB)) if rng.random() < 0.4 else None for _ in range(2)]
+            for s in range(SLICES):
+                ready = k > 0 or (t, s) in defined
+                a, b = [(k + o) % entries for o in offsets[(t, s)]]
+                if role.get((k, t, s)) == "equal":
+                    op = SliceOp(CMP, k, a, a, rng.choice((0, 1, 3)))
+                elif role.get((k, t, s)) == "less":
+                    op = SliceOp(CMP, k, ZERO, a, rng.choice((0, 1, 3)))
+                elif role.get((k, t, s)) == "flags":
+                    op = SliceOp(rng.choice((ADD, SUB, XOR)), k, a, XBAR_FLAGS, rng.choice((0, 1)))
+                else:
+                    if ready:
+                        b = rng.choices((b, XBAR_DATA, XBAR_FLAGS, a), (4, 4, 1, 1))[0]
+                        if rng.random() < 0.1:
+                            a = rng.choice((XBAR_DATA, XBAR_FLAGS))
+                    if chain[s // 8] is not None:
+                        op = SliceOp(chain[s // 8], k, a, b, 2 if s % 8 else rng.choice((0, 1, 3)))
+                    else:
+                        op = sweep_slice_op(rng, k, a, b, ready)
+                    # a few slices write nothing in this step
+                    if rng.random() < 0.06:
+                        variant = rng.randrange(3)
+                        if variant == 0:
+                            op.op = NOP
+                        elif variant == 1:
+                            op.op = rng.randrange(12, 16)
+                        else:
+                            op.dst = rng.randrange(entries, 32)
+                op.xsel = (s + k) % SLICES
+                op.xen = 1
+                schedule.parts(first + k, t)[0][s] = op
+
+    # spill targets, one landing per destination register and slot
+    reserved = defaultdict(set)
+    tagged = defaultdict(int)
+    landing = {}
+    spills = {}
+    host_steps = set(range(1, steps - 2, 3))
+    for k in range(steps - 2):
+        slot = k + 2
+        senders = list(range(TILES))
+        rng.shuffle(senders)
+        host = senders.pop() if k in host_steps else None
+        edges = [senders.pop(), senders.pop()] if slot + 1 < steps else []
+        free = [t for t in range(TILES) if t not in reserved[slot]]
+        rng.shuffle(free)
+        for source, dest in zip(senders, free):
+            landing[(slot, dest)] = rng.randrange(2)
+            spills[(k, source)] = (ROUTE_TILE, dest, landing[(slot, dest)], slot)
+        busy = sorted(t for t in range(TILES) if (slot, t) in landing)
+        # The tag names a tile that takes a spill in this slot too, so a spill by
+        # another route that also landed at home would collide there.
+        for route, source in zip((ROUTE_EAST, ROUTE_WEST), edges):
+            dest = min((t for t in busy if t not in reserved[slot + 1]),
+                       key=lambda t: (tagged[(source, t)], rng.random()))
+            tagged[(source, dest)] += 1
+            reserved[slot + 1].add(dest)
+            landing[(slot + 1, dest)] = rng.randrange(2)
+            spills[(k, source)] = (route, dest, landing[(slot + 1, dest)], slot + 1)
+        if host is not None:
+            tag = min(busy, key=lambda t: (tagged[(host, t)], rng.random()))
+            tagged[(host, tag)] += 1
+            spills[(k, host)] = (ROUTE_HOST, tag, rng.randrange(2), rng.randrange(32))
+
+    # requests: reads whose responses lose to the ALU, and writes read back later
+    prefill = {}
+    for k in range(steps):
+        tiles = list(range(TILES))
+        rng.shuffle(tiles)
+        banks = list(range(4))
+        rng.shuffle(banks)
+        readers = tiles[:3] if k + AHEAD < steps else []
+        writers = tiles[3:4] if readers else tiles[:4]
+        for tile in readers:
+            bank = banks.pop()
+            target = k + AHEAD
+            group = 1 - landing[(target, tile)] if (target, tile) in landing else rng.randrange(2)
+            state = model.tiles[tile].state
+            candidates = [(s, e, state[s][e]) for s in range(SLICES) for e in range(target, entries)]
+            addr_slice, addr_entry, value = rng.choice(candidates)
+            prefill.setdefault((bank, value), rng.getrandbits(64))
+            schedule.request(first + k, tile, 0, bank, addr_slice, addr_entry, group, target)
+        for tile in writers:
+            bank = banks.pop()
+            candidates = [(s, (k + o) % entries, None) for s in range(SLICES) for o in range(AHEAD, entries)]
+            addr_slice, addr_entry, _ = used.choose(rng, tile, candidates)
+            source = rng.randrange(2), (k + rng.randrange(AHEAD, entries)) % entries
+            if k > 0 and rng.random() < 0.3:
+                source = source[0], rng.choice((XBAR_DATA, XBAR_FLAGS))
+            schedule.request(first + k, tile, 1, bank, addr_slice, addr_entry, *source)
+
+    for (k, tile), (route, dest, group, entry) in sorted(spills.items()):
+        tile_op = schedule.parts(first + k, tile)[1]
+        if tile_op.state_en:
+            source = tile_op.group, tile_op.entry
+        else:
+            source = rng.randrange(2), (k + rng.randrange(AHEAD, entries)) % entries
+            if k > 0 and rng.random() < 0.3:
+                source = source[0], rng.choice((XBAR_DATA, XBAR_FLAGS))
+        schedule.spill(first + k, tile, route, dest, group, entry, *source)
+    return schedule, prefill
+
+
+def spill_sweep(rng, model, first, used):
+    """Spills by every route until every group entry of every tile has taken one.
+    Returns the schedule and its number of steps."""
+    entries = model.entries
+    late = set(range(entries - 4, entries - 1))
+    queues = {}
+    for dest in range(TILES):
+        words = [(group, entry) for group in range(2) for entry in range(entries)]
+        rng.shuffle(words)
+        # The fold that follows reads these entries last, and its sum entry first.
+        queues[dest] = sorted(words, key=lambda w: (w[1] in late, w[1] != entries - 1))
+
+    reserved = defaultdict(set)
+    landing = defaultdict(dict)          # slot -> dest -> (group, entry)
+    spills = {}
+    pairs = defaultdict(int)
+    tagged = defaultdict(int)            # (source, tag tile) of spills by another route
+    routes = defaultdict(int)
+    last_host = -3
+    k = 0
+    while any(queues.values()):
+        slot = k + 2
+        senders = list(range(TILES))
+        rng.shuffle(senders)
+        free = sorted((t for t in range(TILES) if t not in reserved[slot] and queues[t]),
+                      key=lambda t: -len(queues[t]))
+        taking = reserved[slot] | set(free)
+
+        # A spill that leaves by another route names a tile that takes a spill in
+        # this slot, so one that also landed at home would collide there. Every
+        # source names every tile this way.
+        host = None
+        if k - last_host >= 3:
+            host, tag = min(((t, x) for t in senders for x in sorted(taking or range(TILES))),
+                            key=lambda p: (tagged[p], routes[(p[0], ROUTE_HOST)], rng.random()))
+            senders.remove(host)
+            tagged[(host, tag)] += 1
+            routes[(host, ROUTE_HOST)] += 1
+            spills[(k, host)] = (ROUTE_HOST, tag, rng.randrange(2), rng.randrange(32))
+            last_host = k
+        edges = []
+        for route in (ROUTE_EAST, ROUTE_WEST):
+            choices = [t for t in range(TILES) if t not in reserved[slot + 1]
+                       and len(queues[t]) > (t in free) + sum(d == t for _, _, d in edges)]
+            if not choices:
+                continue
+            source, dest = min(((t, d) for t in senders for d in choices),
+                               key=lambda p: (tagged[p], p[1] not in taking, routes[(p[0], route)],
+                                              -len(queues[p[1]]), rng.random()))
+            senders.remove(source)
+            tagged[(source, dest)] += 1
+            routes[(source, route)] += 1
+            reserved[slot + 1].add(dest)
+            edges.append((route, source, dest))
+
+        for dest in free:
+            if not senders:
+                break
+            source = min(senders, key=lambda t: (pairs[(t, dest)], rng.random()))
+            senders.remove(source)
+            pairs[(source, dest)] += 1
+            landing[slot][dest] = queues[dest].pop(0)
+            spills[(k, source)] = (ROUTE_TILE, dest) + landing[slot][dest]
+        for route, source, dest in edges:
+            landing[slot + 1][dest] = queues[dest].pop(0)
+            spills[(k, source)] = (route, dest) + landing[slot + 1][dest]
+        k += 1
+    steps = k
+
+    # reads whose responses meet a landing, two a step at most
+    requests = {}
+    for slot in sorted(landing):
+        k = slot - AHEAD
+        readers = 0
+        for dest, (group, entry) in sorted(landing[slot].items()):
+            if k >= 0 and readers < 2 and rng.random() < 0.4:
+                requests[(k, dest)] = (group, entry)
+                readers += 1
+
+    tile_ops = {}
+    for (k, tile), (route, dest, group, entry) in spills.items():
+        tile_ops[(k, tile)] = TileOp(spill_en=1, route=route, spill_tile=dest, spill_group=group,
+                                     spill_entry=entry)
+    for (k, tile), (group, entry) in requests.items():
+        tile_op = tile_ops.setdefault((k, tile), TileOp())
+        tile_op.state_en = 1
+        tile_op.group = group
+        tile_op.entry = entry
+    forbidden = forbidden_reads(tile_ops, 1 << 16)
+
+    def allowed(k, tile, group):
+        return [e for e in range(entries) if e not in forbidden.get((k, tile, group), ())]
+
+    schedule = Schedule()
+    for k in range(steps):
+        banks = list(range(4))
+        rng.shuffle(banks)
+        readers = [t for t in range(TILES) if (k, t) in requests]
+        others = [t for t in range(TILES) if (k, t) not in requests]
+        rng.shuffle(others)
+        for tile in range(TILES):
+            tile_op = tile_ops.get((k, tile), TileOp())
+            if tile in readers or tile in others[:4 - len(readers)]:
+                tile_op.state_en = 1
+                tile_op.bank = banks.pop()
+                tile_op.state_write = int(tile not in readers)
+                candidates = [(s, e, None) for s in range(SLICES) for e in allowed(k, tile, s // 8)]
+                if tile_op.state_write:
+                    tile_op.addr_slice, tile_op.addr_entry, _ = used.choose(rng, tile, candidates)
+                else:
+                    tile_op.addr_slice, tile_op.addr_entry, _ = rng.choice(candidates)
+            if tile not in readers:
+                tile_op.group = rng.randrange(2)
+                tile_op.entry = rng.choice(allowed(k, tile, tile_op.group))
+                if k > 0 and rng.random() < 0.4:
+                    tile_op.entry = rng.choice((XBAR_DATA, XBAR_DATA, XBAR_FLAGS))
+            schedule.words[(first + k, tile)] = ([SliceOp() for _ in range(SLICES)], tile_op)
+
+            # compute and load the crossbar, writing nothing
+            for s in range(SLICES):
+                ready = k > 0 or model.tiles[tile].xbar[s] is not None
+                codes = allowed(k, tile, s // 8)
+                a, b = rng.choice(codes), rng.choice(codes)
+                if ready and rng.random() < 0.3:
+                    b = rng.choice((XBAR_DATA, XBAR_FLAGS))
+                op = sweep_slice_op(rng, rng.randrange(entries, 32), a, b, ready)
+                op.xen = 1
+                op.xsel = rng.randrange(SLICES)
+                if rng.random() < 0.05:
+                    op.op = NOP
+                    op.dst = rng.randrange(32)
+                schedule.words[(first + k, tile)][0][s] = op
+    return schedule, steps
 
 
 # WORKLOAD
@@ -330,7 +810,7 @@ def workload_schedule(rng, length):
 
 def workload():
     case = Case("workload", "power virus: 16 random ADD steps, every tile spilling every step (one east), "
-                "bank requests, 1,504 steps, then vectors, BANK_READ and STATUS_READ")
+                "bank requests, 1,504 steps, then BANK_READ, two dumps of every tile's state and STATUS_READ")
     rng = random.Random(0x5EED_0001)
     case.clear()
 
@@ -354,18 +834,29 @@ def workload():
     case.status()
     case.clear()
 
-    # read back through six host spills
-    for step in range(0, WORKLOAD_STEPS, 3):
-        tile = rng.choice([t for t in range(TILES) if schedule.parts(step, t)[1].route == ROUTE_TILE])
-        schedule.parts(step, tile)[1].route = ROUTE_HOST
-        case.load(schedule, [step], columns=[tile])
-    case.run(3 * WORKLOAD_STEPS)
-    case.drain()
-
     for bank in range(4):
         for address in pool:
             case.beats(bank_read(bank, address))
     case.drain()
+
+    # Full dump of the final state, twice with other address sources. The second
+    # round starts with tiles 0 to 3 quiet, as the first one ends.
+    model = settled(case)
+    used = Addresses(0)
+    both, upper, reads = paired_dump(rng, model, 0, used)
+    case.load(both, range(DUMP_STEPS), changed_only=True)
+    case.beats(set_length(DUMP_STEPS))
+    case.run(DUMP_STEPS)
+    case.load(upper, range(DUMP_STEPS), changed_only=True)
+    case.run(DUMP_STEPS)
+    read_back(case, reads)
+    used.quarter = 1
+    both, upper, reads = paired_dump(rng, model, 0, used)
+    case.load(upper, range(DUMP_STEPS), changed_only=True)
+    case.run(DUMP_STEPS)
+    case.load(both, range(DUMP_STEPS), changed_only=True)
+    case.run(DUMP_STEPS)
+    read_back(case, reads)
     case.status()
     return case
 
@@ -375,7 +866,8 @@ def workload():
 
 def arith():
     case = Case("arith", "64-bit and 128-bit ADD and SUB, segmented chains and the 7-8 break, carry flags, "
-                "logic ops and operand codes, wide shifts through the crossbar, CMP chains and SEL")
+                "logic ops and operand codes, wide shifts through the crossbar, CMP chains and SEL, then an "
+                "ALU sweep of every slice and entry, folded")
     rng = random.Random(0x5EED_0002)
     case.clear()
     schedule = Schedule()
@@ -598,6 +1090,25 @@ def arith():
     case.load(schedule, range(length))
     case.bursts(schedule, 0, length)
     case.status()
+
+    # every slice of every tile, folded into the banks
+    checks_at(case, "programs end")
+    case.clear()
+    new_state(case, rng)
+    model = settled(case)
+    first = model.pc
+    steps = model.entries
+    used = Addresses(3)
+    sweep, prefill = alu_sweep(rng, model, first, used)
+    for (bank, address), data in sorted(prefill.items()):
+        case.beats(bank_write(bank, address, data))
+    case.load(sweep, range(first, first + steps), changed_only=True)
+    case.run(steps)
+    case.drain()
+    case.status()
+    case.clear()
+    read_back(case, written_since(settled(case), len(model.bank_log)))
+    fold_and_read(case, rng, first + steps, used)
     return case
 
 
@@ -607,7 +1118,8 @@ def arith():
 def spills():
     case = Case("spills", "spills to a tile, east and west through the ring and to the host, read one step "
                 "early and in the first step allowed, every destination register collision, ALU against "
-                "spill, ENTRY_WRITE while a schedule targets the same register")
+                "spill, ENTRY_WRITE while a schedule targets the same register, then a spill into every "
+                "group entry, folded")
     rng = random.Random(0x5EED_0003)
     case.clear()
     schedule = Schedule()
@@ -714,6 +1226,22 @@ def spills():
         case.clear()
     case.bursts(schedule, 17, length)
     case.status()
+
+    # every group entry of every tile takes one spill, folded into the banks
+    checks_at(case, "directed end")
+    case.clear()
+    new_state(case, rng)
+    model = settled(case)
+    first = model.pc
+    used = Addresses(3)
+    sweep, steps = spill_sweep(rng, model, first, used)
+    case.load(sweep, range(first, first + steps), changed_only=True)
+    case.run(steps)
+    case.drain()
+    case.status()
+    case.clear()
+    read_back(case, written_since(settled(case), len(model.bank_log)))
+    fold_and_read(case, rng, first + steps, used)
     return case
 
 
@@ -1046,7 +1574,8 @@ BIST_WAIT = 2800
 
 def bist():
     case = Case("bist", "BIST_START, then STATUS_READ shows done without a fail, banks read zero and the "
-                "instruction SRAMs hold zero words, state files keep their values")
+                "instruction SRAMs hold zero words, state files keep their values, then a read response "
+                "into every group entry, folded")
     rng = random.Random(0x5EED_0006)
     case.clear()
     case.beats(set_length(1))
@@ -1074,6 +1603,7 @@ def bist():
 
     case.beats(bist_start())
     case.idle(BIST_WAIT)
+    case.sram_cleared()
     case.status()
     for bank, address in addresses:
         case.beats(bank_read(bank, address))
@@ -1089,6 +1619,23 @@ def bist():
     case.run(1)
     case.drain()
     case.status()
+
+    # every group entry of every tile takes one read response, folded into the banks
+    case.clear()
+    new_state(case, rng)
+    used = Addresses(2)
+    sweep, words = response_sweep(rng, settled(case), 0, used)
+    prefill = {}
+    for bank, address in words:
+        if (bank, address) not in prefill:
+            prefill[(bank, address)] = rng.getrandbits(64)
+            case.beats(bank_write(bank, address, prefill[(bank, address)]))
+    steps = RESPONSE_STEPS + AHEAD
+    case.load(sweep, range(steps), changed_only=True)
+    case.beats(set_length(steps + FOLD_STEPS))
+    case.run(steps)
+    case.status()
+    fold_and_read(case, rng, steps, used)
     return case
 
 

@@ -243,6 +243,7 @@ class Cluster:
         self.state_req = [None] * TILES
         self.bank_req = [None] * TILES
         self.responses_at = defaultdict(list)
+        self.bank_log = []             # (bank, address) of every tile write, in order
 
         # status
         self.sticky = {bit: 0 for bit in STICKY_BITS}
@@ -449,6 +450,7 @@ class Cluster:
                     raise ModelError(f"cycle {c}: tile {t} sends an undefined address to bank {bank}")
                 if request["write"]:
                     self.banks[bank][address] = pack_bytes(request["data"])
+                    self.bank_log.append((bank, address))
                 else:
                     data = unpack_bytes(self.banks[bank][address])
                     self.responses_at[c + 2].append((t, request["group"], request["entry"], data))

@@ -181,6 +181,17 @@ class ClusterTiming(unittest.TestCase):
         self.assertEqual([beats[1], beats[3]], [old, new])
         self.assertEqual(beats[0], 0x1200_0000_0000_0680)
 
+    def test_bank_log_lists_tile_writes_in_order(self):
+        setup = [entry_write(0, 0, 15, 0x21), entry_write(5, 0, 15, 0x0700), entry_write(5, 1, 2, 0x55)]
+        first = TileOp(state_en=1, state_write=1, bank=1, addr_slice=0, addr_entry=15)
+        second = TileOp(state_en=1, state_write=1, bank=2, addr_slice=1, addr_entry=15, group=1, entry=2)
+        read = TileOp(state_en=1, bank=3, addr_slice=0, addr_entry=15)
+        words = [(0, 0, encode_word(nops(), first)), (1, 5, encode_word(nops(), second)),
+                 (2, 0, encode_word(nops(), read))]
+        model, _ = self.script(words, 3, setup)
+        self.assertEqual(model.bank_log, [(1, 0x21), (2, 0x07)])
+        self.assertEqual(model.banks[2][0x07], 0x55)
+
     def test_status_after_two_tiles_spill_into_one_register(self):
         setup = [entry_write(t, 0, 0, t) for t in range(3)] + [entry_write(2, 0, 4, 0xFF)]
         words = [(0, t, encode_word(nops(), TileOp(spill_en=1, route=ROUTE_TILE, spill_tile=2, spill_entry=4)))

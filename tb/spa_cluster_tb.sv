@@ -1503,6 +1503,11 @@ module spa_cluster_tb;
     if (status[ACCESS_PENDING] != 1'b1 || status[RUNNING] != 1'b1) begin
       fail($sformatf("status %016h, expected the bank write to wait while bank 2 is busy", status));
     end
+
+    // a BANK_READ stalled in the decoder behind it is dropped by the flush
+    send(bank_header(PKT_BANK_READ, 0, 'h10));
+    wait_host_idle();
+    wait_core(20);
     pulse_link_reset(40, command(PKT_STATUS_READ), first_cycle, last_cycle);
     wait_link_ready("after the second link reset");
     ticks = 0;
