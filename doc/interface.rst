@@ -494,8 +494,9 @@ Link reset alone:
   is 0 until both domains are out of reset and the flush is complete (the
   host's own link logic is reset with the cluster's, so a packet cut on
   ``link_out`` is dropped on both sides)
-- the decoder drops any partial packet; an access already in the holding slot
-  completes; ``link_reset_seen`` is set
+- the decoder drops any packet it has not yet acted on, whole or partial; an
+  access already in the holding slot completes; ``link_reset_seen`` is set
+- packets still in the output FIFO are lost and set ``vector_drop``
 - the schedule keeps running, and vectors that meet a full or flushing FIFO
   are dropped with ``vector_drop`` set
 
