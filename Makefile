@@ -1,0 +1,72 @@
+SHELL := /bin/bash
+.SHELLFLAGS := -eu -o pipefail -c
+.DEFAULT_GOAL := all
+MAKEFLAGS += --no-builtin-rules
+
+FLOW_HOME ?= /opt/orfs/flow
+PYTHON ?= python3
+OPENROAD ?= openroad
+KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
+NUM_CORES ?= 6
+BUILD := $(CURDIR)/build
+
+DESIGNS :=
+
+# ORFS
+# The platform overwrites DONT_USE_CELLS, so the list goes on the command line.
+# DFFHQx4 has no scan twin.
+DONT_USE_CELLS := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+
+orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk \
+  WORK_HOME=$(BUILD)/$(1) \
+  NUM_CORES=$(NUM_CORES) \
+  DONT_USE_CELLS='$(DONT_USE_CELLS)' \
+  $(2)
+
+results = $(BUILD)/$(1)/results/asap7/$(1)/base
+
+# CONTENT STAMPS
+# A stage runs when the digest of its inputs differs from the one stored with
+# its result. Each digest includes the previous stage's, so a change restarts
+# the flow at the stage that it touches.
+stamp = $(PYTHON) scripts/stamp.py $(1) \
+  --dir $(BUILD)/$(2)/stamps \
+  --stage $(3) \
+  --after '$(4)' \
+  --later $(5) \
+  --output $($(2)_$(3)_output) \
+  --flow-home $(FLOW_HOME) \
+  --setting 'NUM_CORES=$(NUM_CORES)' \
+  --setting 'DONT_USE_CELLS=$(DONT_USE_CELLS)' \
+  $(foreach setting,$($(2)_settings),--setting '$(setting)=$($(setting))') \
+  $($(2)_$(3)_inputs)
+
+# $(1) design, $(2) stage, $(3) previous stage, $(4) later stages
+define flow_stage
+.PHONY: $(1)-$(2)
+$(1)-$(2): $(if $(3),$(1)-$(3))
+	@$$(call stamp,check,$(1),$(2),$(3),$(4)) || { \
+	  $$(MAKE) --no-print-directory $(1)-$(2)-run && \
+	  $$(call stamp,write,$(1),$(2),$(3),$(4)); }
+endef
+
+define flow_stages
+$(eval $(call flow_stage,$(1),synth,,floorplan place cts route final))
+$(eval $(call flow_stage,$(1),floorplan,synth,place cts route final))
+$(eval $(call flow_stage,$(1),place,floorplan,cts route final))
+$(eval $(call flow_stage,$(1),cts,place,route final))
+$(eval $(call flow_stage,$(1),route,cts,final))
+$(eval $(call flow_stage,$(1),final,route,))
+endef
+
+include flow/spa_tile.mk
+-include flow/spa_cluster.mk
+
+$(foreach design,$(DESIGNS),$(call flow_stages,$(design)))
+
+.PHONY: all
+all: $(foreach design,$(DESIGNS),$(design)-$($(design)_last_stage))
+
+.PHONY: ci
+ci: $(foreach design,$(CI_DESIGNS),$(design)-ci)

@@ -1,0 +1,136 @@
+DESIGNS += spa_cluster
+spa_cluster_last_stage := place
+
+include flow/spa_cluster/rtl.mk
+
+spa_cluster_settings := STATE_ENTRIES TILE_VIEW_STAGE
+spa_cluster_orfs = $(call orfs,spa_cluster,$(1))
+spa_cluster_results := $(call results,spa_cluster)
+spa_cluster_objects := $(BUILD)/spa_cluster/objects/asap7/spa_cluster/base
+spa_cluster_views := $(BUILD)/spa_cluster/views
+
+# TILE VIEWS
+# The tile's abstract and timing models come from its database at
+# TILE_VIEW_STAGE. Until the tile places, TILE_VIEW_STAGE=floorplan gives
+# provisional views from its floorplan, with ideal wires. Views from before
+# the tile's clock tree leave out its clock tree path.
+TILE_VIEW_STAGE ?= place
+tile_view_odb = $(spa_tile_$(TILE_VIEW_STAGE)_output)
+tile_view_ideal = $(if $(filter floorplan place,$(TILE_VIEW_STAGE)),1,0)
+spa_tile_objects_dir := $(BUILD)/spa_tile/objects/asap7/spa_tile/base
+
+spa_cluster_views_inputs := $(tile_view_odb) constraints/spa_tile.func.sdc \
+  flow/spa_cluster/tile_views.tcl flow/common/orfs_env.tcl
+spa_cluster_views_output := $(spa_cluster_views)/spa_tile_fast.lib
+
+$(eval $(call flow_stage,spa_cluster,views,,synth floorplan place cts route final))
+spa_cluster-views: spa_tile-$(TILE_VIEW_STAGE)
+spa_cluster-synth: spa_cluster-views
+
+.PHONY: spa_cluster-views-run
+spa_cluster-views-run:
+	$(call spa_tile_orfs,vars)
+	mkdir -p $(spa_cluster_views)
+	grep -v '^set_driving_cell' constraints/spa_tile.func.sdc > $(spa_cluster_views)/spa_tile.views.sdc
+	for corner in slow typical fast; do \
+	  env VARS_TCL=$(spa_tile_objects_dir)/vars.tcl FLOW_SCAN_EN_FREE=1 VIEW_IDEAL_CLOCK=$(tile_view_ideal) \
+	    VIEW_CORNER=$$corner VIEW_ODB=$(tile_view_odb) \
+	    VIEW_SDC=$(spa_cluster_views)/spa_tile.views.sdc \
+	    VIEW_LIB=$(spa_cluster_views)/spa_tile_$$corner.lib \
+	    $$([ $$corner = slow ] && echo VIEW_LEF=$(spa_cluster_views)/spa_tile.lef) \
+	    $(OPENROAD) -no_init -exit -threads $(NUM_CORES) \
+	      -log $(spa_cluster_views)/spa_tile_$$corner.log flow/spa_cluster/tile_views.tcl; \
+	done
+
+# STAGE INPUTS
+spa_cluster_synth_inputs := $(SPA_CLUSTER_RTL) \
+  constraints/spa_cluster.func.sdc \
+  flow/spa_cluster/rtl.mk flow/spa_cluster/config.mk \
+  flow/common/synth_keep_gates.tcl \
+  $(spa_cluster_views)/spa_tile.lef $(spa_cluster_views)/spa_tile_slow.lib \
+  $(spa_cluster_views)/spa_tile_fast.lib
+spa_cluster_floorplan_inputs := flow/spa_cluster/floorplan.tcl flow/spa_cluster/pins.tcl \
+  flow/spa_cluster/guides.tcl flow/spa_cluster/macros.tcl flow/spa_cluster/pdn.tcl \
+  flow/common/scan_replace.tcl scripts/spa_cluster_floorplan.py scripts/place_macros.py \
+  scripts/place_pins_cluster.py scripts/bumps.py
+spa_cluster_place_inputs := flow/spa_cluster/place.tcl flow/spa_cluster/detail_place.tcl
+spa_cluster_cts_inputs := flow/common/pre_cts.tcl flow/common/post_cts.tcl \
+  constraints/spa_cluster.func.sdc constraints/spa_cluster.shift.sdc
+spa_cluster_route_inputs :=
+spa_cluster_final_inputs :=
+
+spa_cluster_synth_output := $(spa_cluster_results)/1_synth.odb
+spa_cluster_floorplan_output := $(spa_cluster_results)/2_floorplan.odb
+spa_cluster_place_output := $(spa_cluster_results)/3_place.odb
+spa_cluster_cts_output := $(spa_cluster_results)/4_cts.odb
+spa_cluster_route_output := $(spa_cluster_results)/5_route.odb
+spa_cluster_final_output := $(spa_cluster_results)/6_final.odb
+
+# STAGES
+.PHONY: spa_cluster-synth-run
+spa_cluster-synth-run:
+	rm -f $(spa_cluster_results)/clock_period.txt
+	$(call spa_cluster_orfs,do-yosys-canonicalize do-yosys do-1_synth)
+	$(call spa_cluster_orfs,do-synth-report)
+
+# The outline follows the tile's abstract, and the grid's strap offsets and
+# sign-off's supply points follow the bump lattice on that outline.
+.PHONY: spa_cluster-floorplan-run
+spa_cluster-floorplan-run:
+	sizes="$(spa_cluster_views)/spa_tile.lef $(FLOW_HOME)/platforms/asap7/lef/fakeram7_256x256.lef \
+	  $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x64.lef"; \
+	{ echo "# Written by scripts/spa_cluster_floorplan.py from the tile's abstract."; \
+	  echo "export DIE_AREA = $$($(PYTHON) scripts/spa_cluster_floorplan.py $$sizes die)"; \
+	  echo "export CORE_AREA = $$($(PYTHON) scripts/spa_cluster_floorplan.py $$sizes core)"; \
+	} > $(BUILD)/spa_cluster/spa_cluster.area.mk; \
+	$(PYTHON) scripts/bumps.py $$sizes $(BUILD)/spa_cluster/spa_cluster.grid.tcl \
+	  $(BUILD)/spa_cluster/spa_cluster.power_sources.toml
+	$(call spa_cluster_orfs,do-floorplan)
+
+.PHONY: spa_cluster-place-run
+spa_cluster-place-run:
+	$(call spa_cluster_orfs,do-place)
+
+.PHONY: spa_cluster-cts-run
+spa_cluster-cts-run:
+	$(call spa_cluster_orfs,do-cts)
+
+.PHONY: spa_cluster-route-run
+spa_cluster-route-run:
+	$(call spa_cluster_orfs,do-route)
+
+.PHONY: spa_cluster-final-run
+spa_cluster-final-run:
+	$(call spa_cluster_orfs,do-finish)
+
+# CHECKS
+.PHONY: spa_cluster-ci
+spa_cluster-ci: spa_cluster-place
+	$(call spa_cluster_orfs,vars)
+	for mode in func shift; do \
+	  VARS_TCL=$(spa_cluster_objects)/vars.tcl \
+	  CHECK_ODB=$(spa_cluster_results)/3_place.odb \
+	  CHECK_MODE=$$mode CHECK_SDC=constraints/spa_cluster.$$mode.sdc \
+	  $(OPENROAD) -no_init -exit -threads $(NUM_CORES) \
+	    -log $(BUILD)/spa_cluster/ci_checks.$$mode.log flow/common/ci_checks.tcl; \
+	done
+	$(OPENROAD) -python -exit scripts/spa_cluster_check_floorplan.py \
+	  --odb $(spa_cluster_results)/3_place.odb \
+	  --settings flow/spa_cluster/config.mk
+
+# REPORTS
+.PHONY: spa_cluster-timing
+spa_cluster-timing: spa_cluster-place
+	$(call spa_cluster_orfs,vars)
+	VARS_TCL=$(spa_cluster_objects)/vars.tcl \
+	REPORT_ODB=$(spa_cluster_results)/3_place.odb \
+	REPORT_SDC=constraints/spa_cluster.func.sdc \
+	  $(OPENROAD) -no_init -exit -threads $(NUM_CORES) \
+	    -log $(BUILD)/spa_cluster/timing_place.log flow/spa_cluster/timing.tcl
+
+.PHONY: spa_cluster-images
+spa_cluster-images: spa_cluster-place
+	IMAGE_ODB=$(spa_cluster_results)/3_place.odb \
+	IMAGE_DIR=$(BUILD)/spa_cluster/images \
+	QT_QPA_PLATFORM=offscreen \
+	  $(OPENROAD) -no_init -exit -gui flow/spa_cluster/images.tcl

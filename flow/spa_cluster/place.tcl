@@ -1,0 +1,5 @@
+# The guides have done their work. Repair and clock buffers join no group, so
+# the groups are dissolved before they are added, and the region boxes stay.
+foreach group [[ord::get_db_block] getGroups] {
+  odb::dbGroup_destroy $group
+}
