@@ -68,5 +68,20 @@ $(foreach design,$(DESIGNS),$(call flow_stages,$(design)))
 .PHONY: all
 all: $(foreach design,$(DESIGNS),$(design)-$($(design)_last_stage))
 
+# CI
+# Sign-off of function at both levels, the tile through global placement with
+# its checks, and the early sign-off of each level. scripts/ci.sh tallies them.
 .PHONY: ci
-ci: $(foreach design,$(CI_DESIGNS),$(design)-ci)
+ci:
+	scripts/ci.sh
+
+# The floorplan check must reject a settings file that breaks the plan.
+.PHONY: spa_tile-check-bad
+spa_tile-check-bad: spa_tile-place
+	if $(OPENROAD) -python scripts/check_floorplan.py \
+	  --odb $(call results,spa_tile)/3_place.odb \
+	  --settings flow/spa_tile/config.mk flow/spa_tile/floorplan.mk tests/cases/floorplan/tile_bad.mk \
+	  > $(BUILD)/spa_tile/check_bad.log 2>&1; then \
+	  echo "floorplan check passed a bad input"; exit 1; fi
+	grep -q "MAX_ROUTING_LAYER is 'M7'" $(BUILD)/spa_tile/check_bad.log
+	grep -q "holds .* flops, over 400" $(BUILD)/spa_tile/check_bad.log

@@ -89,20 +89,19 @@ set_input_delay {*}$link_outside 0 [get_ports link_rst_n]
 
 # Both resets are asynchronous at the pins and reach only reset synchronizers,
 # which release them a few edges later. Each is bounded to one period of its
-# clock and kept from hold and removal checks, which an asynchronous pin
-# cannot meet by construction.
-set_max_delay 1250 -ignore_clock_latency -from [get_ports core_rst_n]
-set_false_path -hold -from [get_ports core_rst_n]
-set_max_delay 1600 -ignore_clock_latency -from [get_ports link_rst_n]
-set_false_path -hold -from [get_ports link_rst_n]
+# own clock.
+set_max_delay 1250 -ignore_clock_latency -from [get_ports core_rst_n] ;# one core_clk period
+set_false_path -hold -from [get_ports core_rst_n] ;# asynchronous pin, no removal check
+set_max_delay 1600 -ignore_clock_latency -from [get_ports link_rst_n] ;# one link_clk period
+set_false_path -hold -from [get_ports link_rst_n] ;# asynchronous pin, no removal check
 
 # CLOCK CROSSINGS
 # core_clk and link_clk are asynchronous. Data crosses only through the link
 # FIFOs, whose Gray pointers pass two-flop synchronizers before they are
-# used, and through the reset synchronizers. Each crossing is bounded to the
+# used, and through the reset synchronizers. Each direction is bounded to the
 # shorter period, so that the bits of a pointer land within one cycle of
-# each other, and no hold check applies between unrelated edges.
-set_max_delay 1250 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks link_clk]
-set_false_path -hold -from [get_clocks core_clk] -to [get_clocks link_clk]
-set_max_delay 1250 -ignore_clock_latency -from [get_clocks link_clk] -to [get_clocks core_clk]
-set_false_path -hold -from [get_clocks link_clk] -to [get_clocks core_clk]
+# each other.
+set_max_delay 1250 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks link_clk] ;# core to link
+set_false_path -hold -from [get_clocks core_clk] -to [get_clocks link_clk] ;# unrelated edges
+set_max_delay 1250 -ignore_clock_latency -from [get_clocks link_clk] -to [get_clocks core_clk] ;# link to core
+set_false_path -hold -from [get_clocks link_clk] -to [get_clocks core_clk] ;# unrelated edges

@@ -87,21 +87,18 @@ set_input_delay {*}$core_outside 0 [get_ports core_rst_n]
 set_input_delay {*}$link_outside 0 [get_ports link_rst_n]
 
 # Both resets are asynchronous at the pins and reach only reset synchronizers,
-# which release them a few edges later. Each is bounded to one shift period
-# and kept from hold and removal checks, which an asynchronous pin cannot
-# meet by construction.
-set_max_delay 10000 -ignore_clock_latency -from [get_ports core_rst_n]
-set_false_path -hold -from [get_ports core_rst_n]
-set_max_delay 10000 -ignore_clock_latency -from [get_ports link_rst_n]
-set_false_path -hold -from [get_ports link_rst_n]
+# which release them a few edges later. Each is bounded to one shift period.
+set_max_delay 10000 -ignore_clock_latency -from [get_ports core_rst_n] ;# one shift period
+set_false_path -hold -from [get_ports core_rst_n] ;# asynchronous pin, no removal check
+set_max_delay 10000 -ignore_clock_latency -from [get_ports link_rst_n] ;# one shift period
+set_false_path -hold -from [get_ports link_rst_n] ;# asynchronous pin, no removal check
 
 # CLOCK CROSSINGS
 # The tester runs core_clk and link_clk as unrelated clocks, and no chain
 # mixes them. Data crosses only through the link FIFOs, whose Gray pointers
 # pass two-flop synchronizers, and through the reset synchronizers. Each
-# crossing is bounded to one shift period, and no hold check applies between
-# unrelated edges.
-set_max_delay 10000 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks link_clk]
-set_false_path -hold -from [get_clocks core_clk] -to [get_clocks link_clk]
-set_max_delay 10000 -ignore_clock_latency -from [get_clocks link_clk] -to [get_clocks core_clk]
-set_false_path -hold -from [get_clocks link_clk] -to [get_clocks core_clk]
+# direction is bounded to one shift period.
+set_max_delay 10000 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks link_clk] ;# core to link
+set_false_path -hold -from [get_clocks core_clk] -to [get_clocks link_clk] ;# unrelated edges
+set_max_delay 10000 -ignore_clock_latency -from [get_clocks link_clk] -to [get_clocks core_clk] ;# link to core
+set_false_path -hold -from [get_clocks link_clk] -to [get_clocks core_clk] ;# unrelated edges

@@ -53,11 +53,11 @@ spa_cluster_floorplan_inputs := flow/spa_cluster/floorplan.tcl flow/spa_cluster/
   flow/spa_cluster/guides.tcl flow/spa_cluster/macros.tcl flow/spa_cluster/pdn.tcl \
   flow/common/scan_replace.tcl scripts/spa_cluster_floorplan.py scripts/place_macros.py \
   scripts/place_pins_cluster.py scripts/bumps.py
-spa_cluster_place_inputs := flow/spa_cluster/place.tcl flow/spa_cluster/detail_place.tcl
+spa_cluster_place_inputs := flow/spa_cluster/place.tcl flow/common/place_repair.tcl
 spa_cluster_cts_inputs := flow/common/pre_cts.tcl flow/common/post_cts.tcl \
   constraints/spa_cluster.func.sdc constraints/spa_cluster.shift.sdc
 spa_cluster_route_inputs :=
-spa_cluster_final_inputs :=
+spa_cluster_final_inputs := flow/spa_cluster/final_report.tcl
 
 spa_cluster_synth_output := $(spa_cluster_results)/1_synth.odb
 spa_cluster_floorplan_output := $(spa_cluster_results)/2_floorplan.odb

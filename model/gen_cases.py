@@ -1,17 +1,18 @@
 #!/usr/bin/env python3
 import argparse
+import bisect
 import os
 import random
 from collections import defaultdict
 
 from spa_isa import (
     ADD, AND, CMD_BEAT, CMD_DRAIN, CMD_END, CMD_IDLE, CMD_START, CMP, MASK64, MOV, NOT, NOP, OR,
-    ROUTE_EAST, ROUTE_HOST, ROUTE_TILE, ROUTE_WEST, SEL, SHL, SHR, SLICES, STEPS, SUB, TILES, TileOp,
-    SliceOp, XBAR_DATA, XBAR_FLAGS, XOR,
-    bank_read, bank_write, bist_start, encode_word, entry_write, halt, instr_write, run,
+    ROUTE_EAST, ROUTE_HOST, ROUTE_TILE, ROUTE_WEST, SEL, SHL, SHR, SLICES, STATE_ENTRIES, STEPS, SUB,
+    TILES, TileOp, SliceOp, XBAR_DATA, XBAR_FLAGS, XOR, BANK_READ, BANK_WRITE, BANKS,
+    bank_read, bank_write, bist_start, decode_word, encode_word, entry_write, halt, instr_write, run,
     set_length, status_clear, status_read, word_half, write_expect, write_stim,
 )
-from spa_model import Cluster, LinkTiming, ModelError, pack_bytes
+from spa_model import Cluster, LinkTiming, ModelError, Tile, pack_bytes
 
 REPOSITORY = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 CASES = os.path.join(REPOSITORY, "tests", "cases")
@@ -279,6 +280,148 @@ def expect_bank(bank, address, value, label):
     return check
 
 
+# ADDRESS SOURCES
+# A (tile, slice, entry) is an observed address source when a request takes its
+# address byte from it and a flip of any one bit of that byte changes what the
+# host reads. That holds for a write of a new word that BANK_READ reads back
+# before any other access to the address. It also holds for a read whose eight
+# neighbour addresses hold other words, when the response lands in all eight
+# slices and each of them is carried to such a write. An entry is carried when
+# it is next read as one operand of an add or subtract, whose result is carried
+# in turn, or as the data of a tile's bank write.
+
+class TracedTile(Tile):
+    def execute(self, word):
+        result = super().execute(word)
+        slice_ops, tile_op = decode_word(word)
+        result.adds = {s: (f.a, f.b, f.dst) for s, f in enumerate(slice_ops) if f.op in (ADD, SUB)}
+        result.data_reads = set()
+        if result.request is not None:
+            result.request["source"] = (self.index, tile_op.addr_slice, tile_op.addr_entry)
+            if tile_op.state_write:
+                result.data_reads = {(8 * tile_op.group + k, tile_op.entry) for k in range(8)}
+        return result
+
+
+class TracedCluster(Cluster):
+    def __init__(self, timing):
+        super().__init__(timing=timing)
+        self.tiles = [TracedTile(t, self.entries) for t in range(TILES)]
+        self.bank_events = []                   # (bank, address, kind, source, word, old, neighbours)
+        self.entry_events = defaultdict(list)   # (tile, slice, entry) -> [(cycle, kind, next entry)]
+        self.pending_reads = {}                 # (landing cycle, tile) -> bank event
+        self.pending_writes = {}                # (bank cycle, tile) -> execute cycle
+        self.write_events = {}                  # (tile, execute cycle) -> bank event
+        self.landed = {}                        # bank event -> (cycle, tile, group, entry)
+
+    def tile_writes(self, results):
+        c = self.cycle
+        writers = defaultdict(int)
+        for t, result in enumerate(results):
+            if result is None:
+                continue
+            for s, entry in result.reads:
+                a, b, dst = result.adds.get(s, (None, None, None))
+                if entry in (a, b) and a != b and dst < self.entries:
+                    event = (c, "add", dst)
+                elif (s, entry) in result.data_reads:
+                    event = (c, "data", None)
+                else:
+                    event = (c, "read", None)
+                self.entry_events[(t, s, entry)].append(event)
+            if result.data_reads:
+                self.pending_writes[(c + 2, t)] = c
+            for s, entry, _ in result.alu_writes:
+                writers[(t, s, entry)] += 1
+        for t in range(TILES):
+            if self.dest[t] is not None:
+                _, group, entry, _ = self.dest[t]
+                for k in range(8):
+                    writers[(t, 8 * group + k, entry)] += 1
+        responses = self.responses_at.get(c, [])
+        for t, group, entry, _ in responses:
+            for k in range(8):
+                writers[(t, 8 * group + k, entry)] += 1
+        for (t, s, entry) in writers:
+            if entry < self.entries:
+                self.entry_events[(t, s, entry)].append((c, "write", None))
+        for t, group, entry, _ in responses:
+            index = self.pending_reads.pop((c, t), None)
+            if index is not None and entry < self.entries and \
+                    all(writers[(t, 8 * group + k, entry)] == 1 for k in range(8)):
+                self.landed[index] = (c, t, group, entry)
+        super().tile_writes(results)
+
+    def state_banks(self):
+        c = self.cycle
+        for bank in range(BANKS):
+            requests = [(t, r) for t, r in enumerate(self.bank_req) if r is not None and r["bank"] == bank]
+            if not requests or requests[0][1]["address"] is None:
+                continue
+            t, request = requests[0]
+            words = self.banks[bank]
+            address = request["address"]
+            if request["write"]:
+                self.write_events[(t, self.pending_writes[(c, t)])] = len(self.bank_events)
+                self.bank_events.append((bank, address, "write", request["source"], pack_bytes(request["data"]),
+                                         words[address], None))
+            else:
+                self.pending_reads[(c + 2, t)] = len(self.bank_events)
+                self.bank_events.append((bank, address, "read", request["source"], words[address], None,
+                                         [words[address ^ (1 << b)] for b in range(8)]))
+        access = self.slot
+        super().state_banks()
+        if access is not None and self.slot is None and access.opcode in (BANK_WRITE, BANK_READ):
+            kind = "host write" if access.opcode == BANK_WRITE else "host read"
+            self.bank_events.append(((access.header >> 56) & 3, access.header & 0xFF, kind, None, None, None, None))
+
+    def carried(self, key, cycle, observed, depth=64):
+        """The value of key after cycle reaches a write in observed."""
+        events = self.entry_events.get(key, [])
+        index = bisect.bisect_right(events, (cycle, "~"))
+        if depth == 0 or index == len(events):
+            return False
+        first = events[index][0]
+        for c, kind, dst in events[index:]:
+            if c != first:
+                break
+            if kind == "add" and self.carried((key[0], key[1], dst), c, observed, depth - 1):
+                return True
+            if kind == "data" and self.write_events.get((key[0], c)) in observed:
+                return True
+        return False
+
+
+def observed_sources(commands):
+    model = TracedCluster(TIMINGS[0])
+    model.run_script(commands)
+    events = model.bank_events
+    following = [None] * len(events)
+    latest = {}
+    for index in reversed(range(len(events))):
+        bank, address, kind = events[index][:3]
+        following[index] = latest.get((bank, address))
+        latest[(bank, address)] = kind
+
+    # A word never written before counts as new unless it is all zeros or all ones.
+    observed = set()
+    for index, (bank, address, kind, source, word, old, _) in enumerate(events):
+        if kind == "write" and word is not None and following[index] == "host read":
+            if word != old if old is not None else word not in (0, MASK64):
+                observed.add(index)
+    sources = {events[index][3] for index in observed}
+    for index, (cycle, tile, group, entry) in model.landed.items():
+        word, neighbours = events[index][4], events[index][6]
+        if word is None or any(n is None or n == word for n in neighbours):
+            continue
+        if all(model.carried((tile, 8 * group + k, entry), cycle, observed) for k in range(8)):
+            sources.add(events[index][3])
+    return sources
+
+
+ALL_SOURCES = {(t, s, e) for t in range(TILES) for s in range(SLICES) for e in range(STATE_ENTRIES)}
+
+
 # SWEEPS
 # A sweep reaches every tile, slice and entry in a few steps. Its result leaves
 # through the state banks, either as a full dump (every group entry of every
@@ -310,9 +453,9 @@ class Addresses:
     """Address sources used so far in a case. Each case prefers its own quarter of
     the (tile, slice, entry) space, so that the cases together reach more of it."""
 
-    def __init__(self, quarter):
+    def __init__(self, quarter, known=()):
         self.quarter = quarter
-        self.used = set()
+        self.used = set(known)
 
     def preferred(self, tile, s, e):
         return (e + 3 * s + tile) % 4 == self.quarter
@@ -454,6 +597,80 @@ def fold_and_read(case, rng, first, used):
     case.run(FOLD_STEPS)
     read_back(case, reads)
     case.status()
+
+
+ADDRESS_VALUES = 16   # address bytes of the repeated response sweeps
+LAPS = 8              # most response sweeps in one case
+
+
+def address_words(rng):
+    """A few address bytes, and at each such address of every bank a word made of
+    them. A read then returns a word of the same bytes, so the state keeps to them,
+    and a read whose address has one bit flipped gets zero or another word."""
+    values = rng.sample(range(1, 256), ADDRESS_VALUES)
+    words = {(bank, address): join([rng.choice(values) for _ in range(8)])
+             for bank in range(BANKS) for address in values}
+    if len(set(words.values())) != len(words):
+        raise SystemExit("address words repeat")
+    return values, words
+
+
+def next_lap(rng, model, schedule, first, used):
+    """Gives the reads of a response sweep new address sources. A source can serve
+    the reads up to the one that loads its own entry, so the sources are placed
+    earliest deadline first. A tile keeps its order of targets when that places all
+    its new sources, and only the reads that take one are reloaded. Otherwise the
+    targets that hold the most new sources are loaded last. Banks stay, so only the
+    upper half of a word changes."""
+    entries = model.entries
+    for half in (0, 1):
+        for tile in range(4 * half, 4 * half + 4):
+            steps = [first + 2 * entries * half + i for i in range(2 * entries)]
+            ops = [schedule.parts(step, tile)[1] for step in steps]
+            fresh = sorted((s, e) for s in range(SLICES) for e in range(entries) if (tile, s, e) not in used.used)
+
+            def place(order):
+                position = {target: i for i, target in enumerate(order)}
+                waiting = sorted(fresh, key=lambda source: (position[(source[0] // 8, source[1])], rng.random()))
+                picks = {}
+                for i in range(len(order)):
+                    waiting = [source for source in waiting if position[(source[0] // 8, source[1])] >= i]
+                    if waiting:
+                        picks[i] = waiting.pop(0)
+                return picks
+
+            order = [(op.group, op.entry) for op in ops]
+            picks = place(order)
+            kept = len(picks) == len(fresh)
+            if not kept:
+                rng.shuffle(order)
+                order.sort(key=lambda w: sum((8 * w[0] + k, w[1]) in fresh for k in range(8)))
+                picks = place(order)
+            for i, op in enumerate(ops):
+                if i in picks:
+                    op.addr_slice, op.addr_entry = picks[i]
+                    used.used.add((tile, *picks[i]))
+                elif not kept:
+                    loaded = {(8 * g + k, e) for g, e in order[:i] for k in range(8)}
+                    op.addr_slice, op.addr_entry = rng.choice([(s, e) for s in range(SLICES) for e in range(entries)
+                                                               if (s, e) not in loaded])
+                op.group, op.entry = order[i]
+
+
+def fold_lap(case, rng, first, used):
+    """Runs a loaded response sweep of first steps together with its fold, which is
+    planned on the state that the sweep leaves, and reads the sums back. Returns
+    the sum entry and the bank words that the sums overwrote."""
+    mark = len(case.commands)
+    case.run(first)
+    model = settled(case)
+    del case.commands[mark:]
+    schedule, reads = fold_schedule(rng, model, first, used)
+    case.load(schedule, range(first, first + FOLD_STEPS), changed_only=True)
+    case.run(first + FOLD_STEPS)
+    for bank, address in reads:
+        case.beats(bank_read(bank, address))
+    return schedule.parts(first, 0)[0][0].dst, reads
 
 
 def sweep_slice_op(rng, dst, a, b, ready):
@@ -810,7 +1027,7 @@ def workload_schedule(rng, length):
 
 def workload():
     case = Case("workload", "power virus: 16 random ADD steps, every tile spilling every step (one east), "
-                "bank requests, 1,504 steps, then BANK_READ, two dumps of every tile's state and STATUS_READ")
+                "bank requests, 1,504 steps, then BANK_READ, a dump of every tile's state and STATUS_READ")
     rng = random.Random(0x5EED_0001)
     case.clear()
 
@@ -839,22 +1056,13 @@ def workload():
             case.beats(bank_read(bank, address))
     case.drain()
 
-    # Full dump of the final state, twice with other address sources. The second
-    # round starts with tiles 0 to 3 quiet, as the first one ends.
+    # full dump of the final state
     model = settled(case)
-    used = Addresses(0)
-    both, upper, reads = paired_dump(rng, model, 0, used)
+    both, upper, reads = paired_dump(rng, model, 0, Addresses(0))
     case.load(both, range(DUMP_STEPS), changed_only=True)
     case.beats(set_length(DUMP_STEPS))
     case.run(DUMP_STEPS)
     case.load(upper, range(DUMP_STEPS), changed_only=True)
-    case.run(DUMP_STEPS)
-    read_back(case, reads)
-    used.quarter = 1
-    both, upper, reads = paired_dump(rng, model, 0, used)
-    case.load(upper, range(DUMP_STEPS), changed_only=True)
-    case.run(DUMP_STEPS)
-    case.load(both, range(DUMP_STEPS), changed_only=True)
     case.run(DUMP_STEPS)
     read_back(case, reads)
     case.status()
@@ -1572,10 +1780,10 @@ def control():
 BIST_WAIT = 2800
 
 
-def bist():
+def bist(covered):
     case = Case("bist", "BIST_START, then STATUS_READ shows done without a fail, banks read zero and the "
                 "instruction SRAMs hold zero words, state files keep their values, then a read response "
-                "into every group entry, folded")
+                "into every group entry, folded, again with new address sources until all are observed")
     rng = random.Random(0x5EED_0006)
     case.clear()
     case.beats(set_length(1))
@@ -1622,20 +1830,42 @@ def bist():
 
     # every group entry of every tile takes one read response, folded into the banks
     case.clear()
-    new_state(case, rng)
-    used = Addresses(2)
-    sweep, words = response_sweep(rng, settled(case), 0, used)
-    prefill = {}
-    for bank, address in words:
-        if (bank, address) not in prefill:
-            prefill[(bank, address)] = rng.getrandbits(64)
-            case.beats(bank_write(bank, address, prefill[(bank, address)]))
+    values, words = address_words(rng)
+
+    def value_word():
+        return join([rng.choice(values) for _ in range(8)])
+
+    for tile in range(TILES):
+        for group in range(2):
+            for entry in range(16):
+                case.entry(tile, group, entry, value_word())
+    for (bank, address), word in sorted(words.items()):
+        case.beats(bank_write(bank, address, word))
+    used = Addresses(2, covered)
+    sweep, _ = response_sweep(rng, settled(case), 0, used)
     steps = RESPONSE_STEPS + AHEAD
     case.load(sweep, range(steps), changed_only=True)
     case.beats(set_length(steps + FOLD_STEPS))
-    case.run(steps)
+    total, reads = fold_lap(case, rng, steps, used)
+
+    # The sweep runs again with the address sources that no case has used yet.
+    # The sum entries and the bank words that the sums overwrote are put back
+    # first, so that every address byte stays one of the sixteen values.
+    for _ in range(LAPS - 1):
+        if not ALL_SOURCES - used.used:
+            break
+        for tile in range(TILES):
+            for group in range(2):
+                case.entry(tile, group, total, value_word())
+        for bank, address in reads:
+            case.beats(bank_write(bank, address, words[(bank, address)]))
+        next_lap(rng, settled(case), sweep, 0, used)
+        case.load(sweep, range(steps), changed_only=True)
+        total, reads = fold_lap(case, rng, steps, used)
+    if ALL_SOURCES - used.used:
+        raise SystemExit(f"bist: {len(ALL_SOURCES - used.used)} address sources left after {LAPS} sweeps")
+    case.drain()
     case.status()
-    fold_and_read(case, rng, steps, used)
     return case
 
 
@@ -1649,17 +1879,27 @@ def main():
     parser.add_argument("--output", default=CASES)
     args = parser.parse_args()
 
+    # Every case is built, because the bist case takes the address sources that
+    # the others leave unobserved.
     os.makedirs(args.output, exist_ok=True)
+    covered = set()
     for builder in CASE_BUILDERS:
+        case = builder(covered) if builder is bist else builder()
+        case.commands.append((CMD_END, 0))
+        sources = observed_sources(case.commands)
+        covered |= sources
         if args.names and builder.__name__ not in args.names:
             continue
-        case = builder()
-        case.commands.append((CMD_END, 0))
         model, beats = generate(case, sweep=not args.no_sweep)
         write_stim(os.path.join(args.output, f"{case.name}.stim.hex"), case.commands)
         write_expect(os.path.join(args.output, f"{case.name}.expect.hex"), beats)
         print(f"{case.name:9s} {model.cycle:6d} cycles  {model.steps_issued:5d} steps  "
-              f"{len(model.packets):4d} packets  {case.covers}")
+              f"{len(model.packets):4d} packets  {len(sources):4d} address sources  {case.covers}")
+
+    missing = sorted(ALL_SOURCES - covered)
+    if missing:
+        raise SystemExit(f"{len(missing)} address sources never observed, first {missing[:8]}")
+    print(f"all {len(ALL_SOURCES)} address sources observed")
 
 
 if __name__ == "__main__":

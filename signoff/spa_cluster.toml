@@ -31,8 +31,39 @@ lib = { slow = "build/spa_cluster/views/spa_tile_slow.lib", typical = "build/spa
 
 [[timing.port]]
 name = "sched_start"
+input_ns = [0.0, 0.560]
+
+# The shift mode keeps the functional budgets of the data ports, so that no
+# port is left open while the chains shift.
+[[timing.port]]
+name = "link_in_*"
+modes = ["shift"]
+input_ns = [0.0, 0.640]
+output_ns = [0.0, 0.640]
+
+[[timing.port]]
+name = "link_out_*"
+modes = ["shift"]
+input_ns = [0.0, 0.640]
+output_ns = [0.0, 0.640]
+
+[[timing.port]]
+name = "spill_*"
+modes = ["shift"]
+input_ns = [0.0, 0.560]
+output_ns = [0.0, 0.560]
+
+[[timing.port]]
+name = "scan_*"
+modes = ["shift"]
+input_ns = [0.0, 2.0]
+output_ns = [0.0, 2.0]
+
+[[timing.port]]
+name = "scan_*"
 modes = ["func"]
 input_ns = [0.0, 0.560]
+output_ns = [0.0, 0.560]
 
 [[crossing]]
 scheme = "reset"

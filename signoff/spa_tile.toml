@@ -16,7 +16,7 @@ name = "shift"
 sdc = ["constraints/spa_tile.shift.sdc"]
 
 # Tile port budgets from the plan; they follow the top's paths to and from
-# each port register.
+# each port register, and hold in both modes.
 [[timing.port]]
 name = "*"
 driver = "BUFx4_ASAP7_75t_R"
@@ -24,37 +24,47 @@ load_ff = 10
 
 [[timing.port]]
 name = "instr_word*"
-modes = ["func"]
 input_ns = [0.0, 0.450]
 
 [[timing.port]]
 name = "instr_run"
-modes = ["func"]
+input_ns = [0.0, 0.400]
+
+[[timing.port]]
+name = "core_rst_n"
 input_ns = [0.0, 0.400]
 
 [[timing.port]]
 name = "spill_out_*"
-modes = ["func"]
 output_ns = [0.0, 0.850]
 
 [[timing.port]]
 name = "spill_in_*"
-modes = ["func"]
 input_ns = [0.0, 0.350]
 
 [[timing.port]]
 name = "state_req_*"
-modes = ["func"]
 output_ns = [0.0, 0.800]
 
 [[timing.port]]
 name = "state_rsp_*"
-modes = ["func"]
 input_ns = [0.0, 0.700]
 
 [[timing.port]]
 name = "write_collision"
+output_ns = [0.0, 0.800]
+
+# Scan ports: in shift mode the chains run at 100 MHz from the top's scan pins.
+[[timing.port]]
+name = "scan_*"
+modes = ["shift"]
+input_ns = [0.0, 2.5]
+output_ns = [0.0, 2.5]
+
+[[timing.port]]
+name = "scan_*"
 modes = ["func"]
+input_ns = [0.0, 0.400]
 output_ns = [0.0, 0.800]
 
 [[inserted]]

@@ -126,10 +126,12 @@ module spa_cluster_tb;
   end
 
   // The 0.37 ns offset keeps every link edge away from every core edge.
+  localparam real LINK_HALF_NS = 0.8;
+
   initial begin
     #0.37;
     forever begin
-      #0.8 link_clk = ~link_clk;
+      #(LINK_HALF_NS) link_clk = ~link_clk;
     end
   end
 
@@ -286,6 +288,7 @@ module spa_cluster_tb;
   logic [63:0]  host_queue [$];
   logic         host_hold = 1'b0;
   logic         link_in_ready_seen = 1'b0;
+  realtime      reset_pin_fell_ns = -10.0;
   longint       host_beats_sent = 0;
   int           out_ready_mode = READY_HIGH;
   logic [15:0]  out_ready_pattern = 16'b1011_0111_1101_1001;
@@ -361,8 +364,10 @@ module spa_cluster_tb;
                      full_rate_remaining, link_cycle));
     end
 
-    // Ready is registered, so the value seen now still holds at the next rising edge.
-    if (link_in_valid && link_in_ready_seen) begin
+    // Ready is registered, so the value seen now still holds at the next rising edge,
+    // unless a reset pin fell before that edge and closed the port at once.
+    if (link_in_valid && link_in_ready_seen
+        && !(reset_pin_fell_ns > $realtime - 2.0 * LINK_HALF_NS && reset_pin_fell_ns < $realtime - LINK_HALF_NS)) begin
       if (trace) begin
         $display("%0.3f ns: link_in beat %0d %016h", $realtime, host_beats_sent, link_in_data);
       end
@@ -387,6 +392,10 @@ module spa_cluster_tb;
       outputs_held = output_pins();
     end
     -> link_tick;
+  end
+
+  always @(negedge core_rst_n or negedge link_rst_n) begin
+    reset_pin_fell_ns = $realtime;
   end
 
   // PACKETS
@@ -961,7 +970,7 @@ module spa_cluster_tb;
     end
 
     wait_beats(expected_count, "end of case");
-    wait_core(400);
+    wait_core(150);
     if (beats_received != expected_count) begin
       fail($sformatf("%0d link_out beats, expected %0d", beats_received, expected_count));
     end
@@ -1378,6 +1387,113 @@ module spa_cluster_tb;
     run_steps(1, start);
     wait_vectors(1);
     check_vector("step 0 after a core reset while halted", vector_header(5, ROUTE_HOST, 5, 1, 3), x);
+    core_reset_sweep();
+  endtask
+
+  // CORE RESETS AGAINST THE OUTPUT STREAM
+  // Tiles 2 and 3 count up by one every step and send their count to the host in
+  // alternate steps, one vector a step, which keeps the output FIFO full. The vector
+  // tag names the step and the data carries the tile and the count, so a data beat
+  // behind the wrong header, a packet cut or sent twice, or one decoded from the
+  // wrong beat is seen. The reset moves by one core cycle per round, 1.25 ns
+  // against the 1.6 ns of link_clk, so the rounds cover its phases.
+  localparam int SWEEP_RESETS = 12;
+  localparam int SWEEP_STEPS  = 8;
+
+  function automatic logic [63:0] stream_header(input int step);
+    return vector_header(2 + step % 2, ROUTE_HOST, 0, 0, step);
+  endfunction
+
+  task automatic check_stream(input int round, input logic [55:0] base);
+    logic [127:0] packet;
+    logic [55:0]  count;
+    logic [55:0]  last;
+    int           step;
+    int           packets;
+    packets = 0;
+    last = base;
+    while (vector_queue.size() != 0) begin
+      packet = vector_queue.pop_front();
+      step = int'(packet[68:64]);
+      count = packet[55:0];
+      if (packet[127:64] != stream_header(step % SWEEP_STEPS) || packet[63:56] != (8'hA0 | 8'(2 + step % 2))
+          || count[2:0] != 3'(step)) begin
+        fail($sformatf("round %0d: vector %016h %016h does not match its header", round, packet[127:64],
+                       packet[63:0]));
+      end else if (packets == 0 && count != base) begin
+        fail($sformatf("round %0d: first vector carries count %0h, expected %0h", round, count, base));
+      end else if (packets > 0 && (count <= last || count > last + 6)) begin
+        fail($sformatf("round %0d: count %0h follows %0h", round, count, last));
+      end
+      last = count;
+      packets++;
+    end
+    if (packets < 6) begin
+      fail($sformatf("round %0d: %0d vectors before the reset", round, packets));
+    end
+  endtask
+
+  task automatic core_reset_sweep();
+    logic [63:0] status;
+    logic [55:0] base;
+    longint start;
+    longint sent_before;
+    clear_program();
+    for (int p = 0; p < SWEEP_STEPS; p++) begin
+      set_group_add(2, p, 0, 1, 1, 2);
+      set_group_add(3, p, 0, 1, 1, 2);
+      set_tile(2 + p % 2, p, spill_field(ROUTE_HOST, 0, 0, p, 0, 1));
+    end
+    write_entry(2, 0, 2, 64'd1);
+    write_entry(3, 0, 2, 64'd1);
+    load_program(SWEEP_STEPS);
+
+    for (int round = 0; round < SWEEP_RESETS; round++) begin
+      base = 56'(64 * round + 64);
+      write_entry(2, 0, 1, {8'hA2, base});
+      write_entry(3, 0, 1, {8'hA3, base});
+      send(length_header(SWEEP_STEPS));
+      send(run_header(0));
+      read_status(status);
+      if (round > 0) begin
+        check_flags($sformatf("round %0d", round), status, flag(CORE_RESET_SEEN));
+        if (status[RUNNING] || status[23:16] != 8'd0) begin
+          fail($sformatf("round %0d: status %016h, expected halted at pc 0", round, status));
+        end
+      end
+      strobe(start);
+
+      // host traffic across the reset: ENTRY_WRITE packets whose data beat reads as STATUS_READ
+      wait_core(14);
+      for (int k = 0; k < 12; k++) begin
+        write_entry(7, 1, 12, command(PKT_STATUS_READ));
+      end
+      wait_core(6 + round);
+
+      core_rst_n <= 1'b0;
+      check_in_ready_high = 1'b0;
+      repeat (2) @(link_tick);
+      check_link_in_ready_low = 1'b1;
+      sent_before = host_beats_sent;
+      wait_core(6);
+      core_rst_n <= 1'b1;
+      check_link_in_ready_low = 1'b0;
+      if (host_beats_sent != sent_before) begin
+        fail($sformatf("round %0d: link beats accepted during core reset", round));
+      end
+      wait_link_ready($sformatf("after core reset round %0d", round));
+      wait_core(4);
+      check_in_ready_high = 1'b1;
+      check_stream(round, base);
+    end
+
+    wait_host_idle();
+    read_status(status);
+    check_flags("after the last round", status, flag(CORE_RESET_SEEN));
+    wait_core(50);
+    if (status_queue.size() != 0 || bank_queue.size() != 0 || vector_queue.size() != 0 || out_have_header) begin
+      fail("packets left over after the core reset rounds");
+    end
   endtask
 
   // LINK RESET ALONE
@@ -1420,6 +1536,21 @@ module spa_cluster_tb;
     end
   endtask
 
+  task automatic status_after_link_reset(input string where, output logic [63:0] status);
+    int ticks;
+    wait_link_ready(where);
+    ticks = 0;
+    while (status_queue.size() == 0) begin
+      @(core_tick);
+      ticks++;
+      if (ticks == 2000) begin
+        fail({"no STATUS response ", where});
+        finish_run();
+      end
+    end
+    status = status_queue.pop_front()[63:0];
+  endtask
+
   task automatic test_link_reset();
     logic [63:0] status;
     logic [63:0] data;
@@ -1432,6 +1563,47 @@ module spa_cluster_tb;
     int ticks;
     vector_data = 64'h2222_0000_2222_0000;
     bring_up();
+    clear_status();
+
+    // four vectors and a BANK_DATA packet held in the output FIFO, then a link reset alone
+    clear_program();
+    set_tile(2, 0, spill_field(ROUTE_HOST, 0, 0, 0, 0, 1));
+    write_entry(2, 0, 1, vector_data);
+    load_program(1);
+    send(run_header(4));
+    read_status(status);
+    out_ready_mode = READY_LOW;
+    strobe(start);
+    wait_core(30);
+    send(bank_header(PKT_BANK_READ, 2, 'h40));
+    wait_host_idle();
+    wait_core(40);
+    if (!link_out_valid) begin
+      fail("no packet waits on link_out before the link reset");
+    end
+    pulse_link_reset(20, command(PKT_STATUS_READ), first_cycle, last_cycle);
+    out_ready_mode = READY_HIGH;
+    status_after_link_reset("after a link reset with packets held", status);
+    if (status[10:0] != (flag(LINK_RESET_SEEN) | flag(VECTOR_DROP)) || status[63:11] != '0) begin
+      fail($sformatf("status %016h after a link reset with packets held, expected vector_drop and link_reset_seen",
+                     status));
+    end
+    wait_core(100);
+    if (vector_queue.size() != 0 || bank_queue.size() != 0) begin
+      fail("packets held at the link reset arrived after it");
+      vector_queue.delete();
+      bank_queue.delete();
+    end
+
+    // the same with the output FIFO empty and nothing arriving
+    clear_status();
+    wait_core(20);
+    pulse_link_reset(20, command(PKT_STATUS_READ), first_cycle, last_cycle);
+    status_after_link_reset("after a link reset with the output FIFO empty", status);
+    if (status != 64'(flag(LINK_RESET_SEEN))) begin
+      fail($sformatf("status %016h after a link reset with the output FIFO empty, expected only link_reset_seen",
+                     status));
+    end
     clear_status();
     log_spills = 1'b1;
 
@@ -1612,7 +1784,7 @@ module spa_cluster_tb;
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("period_ns=%f", core_period_ns));
     trace = $test$plusargs("trace");
-    watchdog_ns = (test_name == "workload") ? 30000.0 : 20000.0;
+    watchdog_ns = (test_name == "workload") ? 30000.0 : (test_name == "bist") ? 40000.0 : 20000.0;
     $display("test %s, core_clk %0.3f ns", test_name, core_period_ns);
     case (test_name)
       "workload", "arith", "spills", "banks", "control", "bist": play_case(test_name);

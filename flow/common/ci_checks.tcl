@@ -36,16 +36,18 @@ foreach query $unmatched {
 estimate_parasitics -placement
 
 # Shift mode holds every clock gate open by its SE pin, and OpenSTA then
-# passes no clock edge through the gates. Its endpoint check would list
-# every gated register, so it is made in functional mode only.
+# passes no clock edge through the gates, so every gated register would be
+# listed as unclocked and unconstrained. Shift mode is checked for the rest.
+set checks {-no_input_delay -no_output_delay -multiple_clock -loops -generated_clocks}
 if {$::env(CHECK_MODE) == "func"} {
-  sta::redirect_string_begin
-  check_setup -verbose
-  set report [sta::redirect_string_end]
-  if {[regexp {Warning} $report]} {
-    puts $report
-    fail "check_setup reports problems in mode $::env(CHECK_MODE)"
-  }
+  lappend checks -no_clock -unconstrained_endpoints
+}
+sta::redirect_string_begin
+check_setup -verbose {*}$checks
+set report [sta::redirect_string_end]
+if {[regexp {Warning} $report]} {
+  puts $report
+  fail "check_setup reports problems in mode $::env(CHECK_MODE)"
 }
 
 # PLACEMENT

@@ -75,7 +75,7 @@ export SCAN_FLOP = SDFHx1_ASAP7_75t
 export PLACE_DENSITY = 0.60
 export GPL_ROUTABILITY_DRIVEN = 0
 export POST_GLOBAL_PLACE_TCL = $(CLUSTER_DIR)/place.tcl
-export POST_DETAIL_PLACE_TCL = $(CLUSTER_DIR)/detail_place.tcl
+export POST_DETAIL_PLACE_TCL = $(COMMON_DIR)/place_repair.tcl
 
 # CLOCK TREE
 # Port budgets follow the tree, so timing repair runs in the hook after the
@@ -86,3 +86,6 @@ export POST_CTS_TCL = $(COMMON_DIR)/post_cts.tcl
 export CTS_BUF_LIST = BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L
 export HOLD_SLACK_MARGIN = 15
 export SETUP_SLACK_MARGIN = 0
+
+# FINAL REPORT
+export PRE_FINAL_REPORT_TCL = $(CLUSTER_DIR)/final_report.tcl

@@ -1,0 +1,2 @@
+export MAX_ROUTING_LAYER = M7
+export SCAN_CHAIN_MAX = 400
