@@ -101,7 +101,7 @@ marked "open" has not yet shown the fix.
      - The neighbour input path has about 250 ps less than the tile's spill output path for the same distance and select
      - medium
      - Timed at the first top placement, from the neighbour pin to the destination register above tile 7
-     - top placement timing report (open)
+     - top placement timing report: -330 ps at placement (open, listed in the run record)
 
 Not taken as proposed:
 

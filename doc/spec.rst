@@ -203,11 +203,16 @@ what its Liberty gives in the workload.
 Sizes
 -----
 
-========================= ============== ================================
-Figure                    Plan estimate  Measured
-========================= ============== ================================
-tile cells                26,000         not yet measured
-top cells                 17,000         not yet measured
-tile outline              94 x 63 um     not yet measured
-top outline               846 x 423 um   not yet measured
-========================= ============== ================================
+========================= ============== ==========================================
+Figure                    Plan estimate  Measured (runs/trial-place.rst)
+========================= ============== ==========================================
+tile cells                26,000         31,154 at 16 entries, no buffers or ties
+top cells                 17,000         29,836, no buffers or ties
+tile die                  94 x 63 um     117.7 x 79.1 um
+top die                   846 x 423 um   1034.2 x 517.3 um
+========================= ============== ==========================================
+
+The tile outline follows from its synthesized cell area (4,062 um2) at the
+56% final utilization, with room for scan, repair and the tree, in a 3:2
+rectangle. The top follows from the tile: 8 x 117.7 um of tiles and 7 x 10
+um of channels, plus margins, give the width, and half of it the height.

@@ -1,0 +1,88 @@
+Trial placement of both levels
+==============================
+
+Both levels were taken at full size from RTL through synthesis, scan swap,
+floorplan, power grid and global placement, with ``core_clk`` at 1.25 ns
+from the first run. The tile runs are ``tile-place-1`` and ``tile-place-2``
+and the top runs ``cluster-place-1`` to ``cluster-place-4`` in the table of
+runs. Figures are at SS with 5% OCV and ideal clocks, in the sign-off view
+(``scan_en`` at 0).
+
+Sizes
+-----
+
+``STATE_ENTRIES`` sets the tile's size. The counts below leave out buffers
+and ties.
+
+============== ============== =============================== ======================
+Entries        Tile cells     How counted                     Note
+============== ============== =============================== ======================
+16             31,154         flow synthesis, ASAP7 cells     tile-place-2
+16             21,052         Yosys ``synth`` and ABC only    trial mapping, no flow
+24             26,594         Yosys ``synth`` and ABC only    trial mapping, no flow
+12             not run        ..                              expected nearest 26,000
+============== ============== =============================== ======================
+
+The flow's count at 16 entries is 20% over the plan's 26,000, so 12 entries
+should come nearest. That synthesis has not been run yet, and the design
+stays at 16 until it has. The top has 29,836 cells without buffers and ties,
+against the plan's 17,000 (and its own tally of 24,000). The top's count
+includes the link FIFOs (1,680 flops) and the BIST comparators.
+
+Outlines from the synthesized area: the tile die is 117.7 x 79.1 um (core
+115.6 x 77.0 um), placed at 50.0% utilization before the clock tree, so that
+repair and the tree bring it towards 56%. The top die is 1034.2 x 517.3 um,
+one row of eight tiles with 10 um channels, the SRAM pairs 8 um below each
+tile, and the state banks at the spine centre.
+
+Tile
+----
+
+The first placement missed by 479 ps. The second ran with the flow as
+committed (no adder map, ``-noabc`` with a delay-mapped final ABC pass,
+hierarchy kept, and guides that stand the slices as sixteen columns) and
+reached -6.1 ps (TNS -0.046 ns), inside the 5% margin of -62 ps. The share of
+each change in that gain was not measured separately. The worst path is the X stage into a crossbar register:
+instruction register, operand select, slice adder, the group lookahead,
+carry select, crossbar select.
+
+::
+
+    to crossbar registers   -6.1 ps  slice_instr[417] -> u_crossbar/g_register[14].value[2]/D
+    to state files          46.7 ps  slice_instr[76]  -> g_slice[6].u_state_file/g_entry[13].value[6]/D
+    to spill_out registers 395.6 ps
+    to state_req registers 356.3 ps
+
+The placed tile has 35,218 cells, 4,407 um2 of cell area, 48.1% LVT, 48.0%
+RVT and 4.0% SLVT, 2,889 flops on five scan chains of 577 and 578, and 278
+clock gates (every flop but the three run flops is behind one).
+
+Top
+---
+
+The top's core clock misses by 330 ps on one path only, the neighbour input
+from a pin on the east or west edge to the destination register above the
+farthest tile (design review R-5). Tile-to-tile spills meet with 2.6 ps,
+and ``link_clk`` meets with 558 ps.
+
+::
+
+    Startpoint: spill_west_in_valid (input port clocked by core_clk)
+      input external delay          560.0
+      ...                           
+    slack (VIOLATED)               -329.6
+
+The input has 560 ps of the chip's budget, which leaves about 600 ps to
+cross up to 1,000 um of the spine and the 11-to-1 select. The fix that the review
+holds in reserve, registering neighbour spills partway along the spine and
+merging them after the destination register into the tile's ``spill_in``,
+keeps four cycles but changes the spill network and the tile's ``spill_in``
+budget. It is the next RTL change.
+
+Not run
+-------
+
+Clock tree, routing, extraction, IR, power and the sign-off groups after
+placement. The tile's LEF and Liberty at the top come from its placed
+database, so the top's figures for paths into and out of tiles are
+estimates.
