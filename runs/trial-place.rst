@@ -20,12 +20,15 @@ Entries        Tile cells     How counted                     Note
 16             31,154         flow synthesis, ASAP7 cells     tile-place-2
 16             21,052         Yosys ``synth`` and ABC only    trial mapping, no flow
 24             26,594         Yosys ``synth`` and ABC only    trial mapping, no flow
-12             not run        ..                              expected nearest 26,000
+12             27,767         flow synthesis, ASAP7 cells     synthesis only
 ============== ============== =============================== ======================
 
-The flow's count at 16 entries is 20% over the plan's 26,000, so 12 entries
-should come nearest. That synthesis has not been run yet, and the design
-stays at 16 until it has. The top has 29,836 cells without buffers and ties,
+The flow's count at 16 entries is 20% over the plan's 26,000, and at 12
+entries 6.8% over, so 12 comes nearest (2,377 flops, 214 clock gates,
+3,565 um2). The design still runs at 16 entries: the case generator fixes
+entries 14 and 15 as bank address holders and tests destination codes above
+15, so the switch to 12 needs the generator reworked before the bench can
+follow it. That switch is the next change to the tile. The top has 29,836 cells without buffers and ties,
 against the plan's 17,000 (and its own tally of 24,000). The top's count
 includes the link FIFOs (1,680 flops) and the BIST comparators.
 
