@@ -1,0 +1,80 @@
+Verification
+============
+
+The self-checking bench ``spa_cluster_tb`` drives the cluster through its
+pins only. Six of its twelve runs play cases that the reference model
+(``model/``) generates into ``tests/cases/``, and compare every beat on
+``link_out`` with the model's. The other six are directed checks written
+from the interface note. The tile is tested where it stands, in all eight
+copies.
+
+Runs
+----
+
+=========== ==================================================================
+Run         What it checks
+=========== ==================================================================
+workload    the power virus: every slice adds random operands every step, all
+            instruction and spill buses toggle; prints the slice operations
+            per cycle over a steady window and dumps the final state
+arith       64-bit and 128-bit adds and subtracts, segmented chains, logic,
+            shifts with spills, compare chains and SEL, on every tile, every
+            entry written by the ALU, every crossbar pair
+spills      every route and every destination register collision, each
+            latency on time and one step early, every entry written by a spill
+banks       indexed bank reads and writes, read latency, bank collisions,
+            configuration accesses halted and running
+control     one schedule run straight and stepped, HALT at the strobe, a
+            schedule of length 1 with an in-place add, SET_LENGTH, and a bank
+            write held by a bank busy every cycle followed by HALT
+bist        BIST on all 20 macros, zeros afterwards, every entry written by a
+            read response, every (tile, slice, entry) used as a bank address
+latency     exact cycles from ``sched_start`` to the neighbour pins, tile to
+            tile, neighbour in to neighbour out, HALT and RUN counts
+neighbour   neighbour readies low and toggling, drops and ``neighbour_drop``
+output      full-rate output with ``link_out_ready`` toggling, overflow and
+            ``vector_drop``
+core_reset  core reset alone in mid-traffic at twelve link phases, readies
+            low, the cut packet discarded, whole output packets only, the
+            first access after the reset
+link_reset  link reset alone in mid-traffic, packets held in the output FIFO
+            counted as dropped, a held access that survives, the first access
+            after the reset
+idle        tiles halted awaiting the host, clocks running, outputs quiet
+=========== ==================================================================
+
+Results on the RTL (commit 622a2a9): all twelve runs pass under ``signoff``,
+the workload gives 128 slice operations per cycle, and the mutant draw is
+caught in full (30 of 30, and 20 of 20 in control logic). Coverage, gate-level
+simulation, the four-state simulation and the scan shift simulation have not
+been run.
+
+Known weaknesses
+----------------
+
+- The link timing in the model is abstract. Cases are swept over five link
+  timings by the generator, and any case whose output depends on them is
+  rejected, but the model is not cycle-exact on the link side.
+- The model frees a BANK_READ's holding slot when the bank is read, while the
+  interface note keeps ``access_pending`` set until the BANK_DATA packet is in
+  the output FIFO. Cases always drain before a STATUS_READ, which hides the
+  difference.
+- Collisions are sampled, not complete: ALU against spill at about 40% of
+  (tile, slice, entry), ALU against response about 14%, spill against
+  response about 25%. A lost bank read is barely tested, and tile 0 can never
+  lose one.
+- Full-rate output is checked while draining a held FIFO, not sustained while
+  a schedule runs.
+- BIST failure paths are not exercised, because the bench's SRAM models have
+  no fault injection.
+- The ``bist`` case depends on the coverage of the other cases for its
+  address sweep, so editing one case can change it.
+- The throughput figure assumes one east spill per step, which the bench
+  checks from the schedule it loads.
+- The bench allows the synchronizer delay after each reset before it judges
+  ``spill_*_in_ready`` and the neighbour outputs (two and four cycles).
+- A STATUS_READ behind a BANK_READ that waits for a busy bank, followed by a
+  second STATUS_READ, stops decoding until the bank read completes. The host
+  rules of the interface note avoid it; no run tests the case.
+- The total of the twelve runs is about 37 s on a loaded machine, close to
+  the 40 s budget.
