@@ -97,7 +97,8 @@ for setup and hold and at FF for hold, with 5% OCV derates on cells and nets.
 The fakeram views are typical only, so their instances carry 10%. The
 crossings between the clocks are the link FIFOs (Gray pointers through
 two-flop synchronizers) and the reset synchronizers. They are bounded by
-``set_max_delay -ignore_clock_latency`` at one ``link_clk`` period.
+``set_max_delay -ignore_clock_latency`` at 1.25 ns, the shorter of the two
+periods.
 
 Port budgets count from the mean clock arrival at the port registers:
 

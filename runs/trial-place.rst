@@ -76,11 +76,42 @@ and ``link_clk`` meets with 558 ps.
     slack (VIOLATED)               -329.6
 
 The input has 560 ps of the chip's budget, which leaves about 600 ps to
-cross up to 1,000 um of the spine and the 11-to-1 select. The fix that the review
+cross up to 1,000 um of the spine and the 11-to-1 select. In the last top
+run (run 6, same files) the west input to tile 7's register read -319.3 ps:
+about 680 ps of buffered wire over roughly 900 um and 255 ps of priority and
+select logic. Of the 742 failing endpoints, 592 are destination registers fed
+by neighbour inputs and 134 are the east and west output registers.
+
+Trials on the same floorplan, none of them a fix:
+
+============================================================ ===========
+Trial                                                        WNS (ps)
+============================================================ ===========
+baseline (cluster-place-4)                                   -329.6
+M6 and M7 wire resistance in the placement estimate          -149.3
+repeaters forced every 100 um, then repair                   -274.3
+all destination registers moved to the spine centre          -208.3
+global-route parasitics (an earlier placement)               -1171.7
+============================================================ ===========
+
+The global route left the long spine nets on M2 to M4 (M7 carried 0.75% of
+the wire), so routing needs upper-layer assignment for the spill buses
+whatever the RTL. The fix that the review
 holds in reserve, registering neighbour spills partway along the spine and
 merging them after the destination register into the tile's ``spill_in``,
 keeps four cycles but changes the spill network and the tile's ``spill_in``
 budget. It is the next RTL change.
+
+Other misses in the top run: a column's BIST busy flag ORed over the nine
+engines straight into the sequencer's run counter (-64.9 ps, to be registered
+in the RTL), tile 0 to the east output register (-73.6 ps) and a tile to the
+host register (-20.1 ps). The top's own scan chains are not stitched yet,
+because the stitch script handles one clock only, so the top's CI check
+reports their scan inputs as unconstrained.
+
+Flow faults found: ``make -n`` on a stage target writes that stage's content
+stamp although nothing ran, because the stage recipe calls ``$(MAKE)``. Stamps
+written so must be deleted by hand.
 
 Not run
 -------
