@@ -41,13 +41,20 @@ tile, and the state banks at the spine centre.
 Tile
 ----
 
-The first placement missed by 479 ps. The second ran with the flow as
-committed (no adder map, ``-noabc`` with a delay-mapped final ABC pass,
-hierarchy kept, and guides that stand the slices as sixteen columns) and
-reached -6.1 ps (TNS -0.046 ns), inside the 5% margin of -62 ps. The share of
-each change in that gain was not measured separately. The worst path is the X stage into a crossbar register:
-instruction register, operand select, slice adder, the group lookahead,
-carry select, crossbar select.
+The first placement missed by 479 ps. The same placement reads -6.1 ps
+(TNS -0.046 ns) after a setup repair step that the flow now runs after
+detailed placement, inside the 5% margin of -62 ps. The synthesis settings
+were compared as well: ``-noabc`` against the stock ABC pass gave 31,154
+against 31,819 cells and -479 against -600 ps before repair, and both
+reached -9.8 ps after it. A first synthesis that allowed SLVT came out at
+42% SLVT, so synthesis maps to LVT and RVT only and repair adds SLVT where
+a path needs it. The worst paths are X-stage captures into crossbar
+registers. The worst runs from slice 14's ``src_a`` field through the
+operand decode (216 ps), the operand read (443), the slice carry prefix
+(569), the group lookahead (723), slice 15's sum and spill byte (956) and the
+16-to-1 crossbar select (1178). Registering the spill byte at the end of X
+and selecting in the next cycle, or decoding the operand selects to one-hot
+in the I stage, would each give back well over 100 ps.
 
 ::
 
@@ -112,6 +119,15 @@ reports their scan inputs as unconstrained.
 Flow faults found: ``make -n`` on a stage target writes that stage's content
 stamp although nothing ran, because the stage recipe calls ``$(MAKE)``. Stamps
 written so must be deleted by hand.
+
+Clock tree trial of the tile: with the SDC read again after the tree, setup
+repair reached +0.2 ps (+0.7% area). Hold repair stalled at -73 ps worst
+(-29 ns total) on ``instr_word`` into the instruction register after about
+1,000 hold buffers, and the run was stopped. The fetch-gated clock arrives
+after the mean while the port's minimum input delay is 0. The SRAM's clock to
+output (at least 218 ps at SS, less at FF) belongs in the minimum input
+delay, or the tree must balance the fetch gate. The tree builder also put the
+leaf clock gates on a tree of their own.
 
 Not run
 -------
