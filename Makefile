@@ -7,7 +7,7 @@ FLOW_HOME ?= /opt/orfs/flow
 PYTHON ?= python3
 OPENROAD ?= openroad
 KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
-NUM_CORES ?= 6
+NUM_CORES ?= 8
 BUILD := $(CURDIR)/build
 
 DESIGNS :=
@@ -63,10 +63,24 @@ endef
 include flow/spa_tile.mk
 -include flow/spa_cluster.mk
 
+# Checks of the final databases that sign-off does not make.
+-include $(sort $(wildcard flow/checks/*.mk))
+
 $(foreach design,$(DESIGNS),$(call flow_stages,$(design)))
 
 .PHONY: all
 all: $(foreach design,$(DESIGNS),$(design)-$($(design)_last_stage))
+
+# SIGN-OFF
+# Both levels from the committed files to GDS, then the sign-off command on
+# each level and the project's own checks of the final databases. Each step
+# runs whatever the one before gave, and the tally at the end fails if any
+# step did.
+SIGNOFF_CHECKS ?=
+
+.PHONY: signoff
+signoff:
+	scripts/signoff_all.sh $(SIGNOFF_CHECKS)
 
 # CI
 # Sign-off of function at both levels, the tile through global placement with

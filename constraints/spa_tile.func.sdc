@@ -34,9 +34,12 @@ source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival core_clk]
 
 # INSTRUCTION PORT
+# The word comes straight from the instruction SRAMs, whose typical-only view
+# gives 218 ps from clock to rd_out at every corner. The earliest arrival is
+# that less the 10% derate of typical-only views.
 set instruction [get_ports {instr_word[*]}]
 set_input_delay {*}$outside -max 450 $instruction
-set_input_delay {*}$outside -min 0 $instruction
+set_input_delay {*}$outside -min 196 $instruction
 
 # CONTROL
 set control [get_ports {instr_run core_rst_n}]

@@ -26,9 +26,10 @@ source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival core_clk]
 
 # INSTRUCTION PORT
+# Earliest arrival as in functional mode, from the SRAMs' clock to rd_out.
 set instruction [get_ports {instr_word[*]}]
 set_input_delay {*}$outside -max 450 $instruction
-set_input_delay {*}$outside -min 0 $instruction
+set_input_delay {*}$outside -min 196 $instruction
 
 # CONTROL
 set control [get_ports {instr_run core_rst_n}]

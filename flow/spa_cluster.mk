@@ -1,5 +1,5 @@
 DESIGNS += spa_cluster
-spa_cluster_last_stage := place
+spa_cluster_last_stage := final
 
 include flow/spa_cluster/rtl.mk
 
@@ -11,15 +11,17 @@ spa_cluster_views := $(BUILD)/spa_cluster/views
 
 # TILE VIEWS
 # The tile's abstract and timing models come from its database at
-# TILE_VIEW_STAGE. Until the tile places, TILE_VIEW_STAGE=floorplan gives
-# provisional views from its floorplan, with ideal wires. Views from before
-# the tile's clock tree leave out its clock tree path.
-TILE_VIEW_STAGE ?= place
+# TILE_VIEW_STAGE, by default the routed tile with its extracted parasitics.
+# CI takes them from the placed tile (TILE_VIEW_STAGE=place), which gives the
+# same outline and pins, with ideal clocks and no routing obstructions.
+# Views from before the tile's clock tree leave out its clock tree path.
+TILE_VIEW_STAGE ?= final
 tile_view_odb = $(spa_tile_$(TILE_VIEW_STAGE)_output)
 tile_view_ideal = $(if $(filter floorplan place,$(TILE_VIEW_STAGE)),1,0)
+tile_view_spef = $(if $(filter final,$(TILE_VIEW_STAGE)),$(call results,spa_tile)/6_final.spef)
 spa_tile_objects_dir := $(BUILD)/spa_tile/objects/asap7/spa_tile/base
 
-spa_cluster_views_inputs := $(tile_view_odb) constraints/spa_tile.func.sdc \
+spa_cluster_views_inputs := $(tile_view_odb) $(tile_view_spef) constraints/spa_tile.func.sdc \
   flow/spa_cluster/tile_views.tcl flow/common/orfs_env.tcl
 spa_cluster_views_output := $(spa_cluster_views)/spa_tile_fast.lib
 
@@ -34,7 +36,7 @@ spa_cluster-views-run:
 	grep -v '^set_driving_cell' constraints/spa_tile.func.sdc > $(spa_cluster_views)/spa_tile.views.sdc
 	for corner in slow typical fast; do \
 	  env VARS_TCL=$(spa_tile_objects_dir)/vars.tcl FLOW_SCAN_EN_FREE=1 VIEW_IDEAL_CLOCK=$(tile_view_ideal) \
-	    VIEW_CORNER=$$corner VIEW_ODB=$(tile_view_odb) \
+	    VIEW_CORNER=$$corner VIEW_ODB=$(tile_view_odb) $(if $(tile_view_spef),VIEW_SPEF=$(tile_view_spef)) \
 	    VIEW_SDC=$(spa_cluster_views)/spa_tile.views.sdc \
 	    VIEW_LIB=$(spa_cluster_views)/spa_tile_$$corner.lib \
 	    $$([ $$corner = slow ] && echo VIEW_LEF=$(spa_cluster_views)/spa_tile.lef) \
@@ -53,8 +55,10 @@ spa_cluster_floorplan_inputs := flow/spa_cluster/floorplan.tcl flow/spa_cluster/
   flow/spa_cluster/guides.tcl flow/spa_cluster/macros.tcl flow/spa_cluster/pdn.tcl \
   flow/common/scan_replace.tcl scripts/spa_cluster_floorplan.py scripts/place_macros.py \
   scripts/place_pins_cluster.py scripts/bumps.py
-spa_cluster_place_inputs := flow/spa_cluster/place.tcl flow/common/place_repair.tcl
+spa_cluster_place_inputs := flow/spa_cluster/place.tcl flow/common/place_repair.tcl \
+  flow/common/scan_stitch.tcl
 spa_cluster_cts_inputs := flow/common/pre_cts.tcl flow/common/post_cts.tcl \
+  flow/spa_cluster/pre_cts.tcl flow/spa_cluster/post_cts.tcl flow/common/hold_leftovers.tcl \
   constraints/spa_cluster.func.sdc constraints/spa_cluster.shift.sdc
 spa_cluster_route_inputs :=
 spa_cluster_final_inputs := flow/spa_cluster/final_report.tcl
@@ -74,7 +78,8 @@ spa_cluster-synth-run:
 	$(call spa_cluster_orfs,do-synth-report)
 
 # The outline follows the tile's abstract, and the grid's strap offsets and
-# sign-off's supply points follow the bump lattice on that outline.
+# sign-off's supply points follow the bump lattice on that outline. Sign-off
+# reads the points from a committed copy, which must match.
 .PHONY: spa_cluster-floorplan-run
 spa_cluster-floorplan-run:
 	sizes="$(spa_cluster_views)/spa_tile.lef $(FLOW_HOME)/platforms/asap7/lef/fakeram7_256x256.lef \
@@ -85,6 +90,8 @@ spa_cluster-floorplan-run:
 	} > $(BUILD)/spa_cluster/spa_cluster.area.mk; \
 	$(PYTHON) scripts/bumps.py $$sizes $(BUILD)/spa_cluster/spa_cluster.grid.tcl \
 	  $(BUILD)/spa_cluster/spa_cluster.power_sources.toml
+	diff -q $(BUILD)/spa_cluster/spa_cluster.power_sources.toml signoff/spa_cluster.power_sources.toml || \
+	  { echo "signoff/spa_cluster.power_sources.toml differs from the floorplan's bumps: copy $(BUILD)/spa_cluster/spa_cluster.power_sources.toml over it"; exit 1; }
 	$(call spa_cluster_orfs,do-floorplan)
 
 .PHONY: spa_cluster-place-run

@@ -1,10 +1,10 @@
 DESIGNS += spa_tile
 CI_DESIGNS += spa_tile
-spa_tile_last_stage := place
+spa_tile_last_stage := final
 
 include flow/spa_tile/rtl.mk
 
-STATE_ENTRIES ?= 16
+STATE_ENTRIES ?= 12
 
 # Synthesis maps to LVT and RVT only. ABC otherwise takes SLVT for a third of
 # the cells, over the limit of a quarter, and timing repair adds SLVT only
@@ -25,10 +25,10 @@ spa_tile_floorplan_inputs := flow/spa_tile/floorplan.mk \
   flow/spa_tile/pdn.tcl flow/common/scan_replace.tcl scripts/tile_floorplan.py
 spa_tile_place_inputs := flow/spa_tile/place.mk \
   flow/spa_tile/place.tcl flow/common/scan_stitch.tcl flow/common/place_repair.tcl
-spa_tile_cts_inputs := flow/spa_tile/cts.mk \
+spa_tile_cts_inputs := flow/spa_tile/cts.mk flow/common/hold_leftovers.tcl \
   flow/common/pre_cts.tcl flow/common/post_cts.tcl \
   constraints/spa_tile.func.sdc constraints/spa_tile.shift.sdc
-spa_tile_route_inputs :=
+spa_tile_route_inputs := flow/spa_tile/route.mk
 spa_tile_final_inputs :=
 
 spa_tile_synth_output := $(spa_tile_results)/1_synth.odb

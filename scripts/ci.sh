@@ -42,7 +42,7 @@ step tile_place make spa_tile-ci
 step tile_floorplan_bad_input make spa_tile-check-bad
 step tile_early signoff_step build/ci/tile_early.out \
   signoff/spa_tile.toml --early "$TILE_PLACED" --out build/ci/signoff_tile_early
-step cluster_synth make spa_cluster-synth
+step cluster_synth make spa_cluster-synth TILE_VIEW_STAGE=place
 step cluster_early signoff_step build/ci/cluster_early.out \
   signoff/spa_cluster.toml --early "$CLUSTER_SYNTH" --out build/ci/signoff_cluster_early
 

@@ -1,4 +1,5 @@
-include = "signoff/spa_cluster.limits.toml"
+# The supply points under each bump pad follow the outline (scripts/bumps.py).
+include = ["signoff/spa_cluster.limits.toml", "signoff/spa_cluster.power_sources.toml"]
 design = "designs/spa_cluster.json"
 patience = 8
 

@@ -24,7 +24,7 @@ load_ff = 10
 
 [[timing.port]]
 name = "instr_word*"
-input_ns = [0.0, 0.450]
+input_ns = [0.196, 0.450]
 
 [[timing.port]]
 name = "instr_run"

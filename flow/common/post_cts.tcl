@@ -8,10 +8,17 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
 # TIMING REPAIR
-repair_timing_helper
 set_placement_padding -global \
   -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
   -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
+# Setup first. Hold repair may then use the kit's RVT delay cells (HB*),
+# which the platform's list of unused cells bars.
+repair_timing_helper -setup
+set delay_cells [get_lib_cells */HB*xp67_ASAP7_75t_R]
+unset_dont_use $delay_cells
+repair_timing_helper -hold -max_buffer_percent 3
+source [file dirname [info script]]/hold_leftovers.tcl
+set_dont_use $delay_cells
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

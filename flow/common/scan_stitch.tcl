@@ -1,14 +1,16 @@
 # SCAN CHAINS BY PLACEMENT
-# The scan flops are cut into SCAN_CHAINS vertical bands of equal count, west
-# to east, and chain k runs through band k. Inside a band the chain climbs the
-# western half and comes down the eastern half in short serpentine rows, so
-# that both of its ends lie at the south edge near the scan pins. SDFHx1 has
-# QN only, so the data inverts at every flop of a chain.
+# The scan flops of each clock are cut into vertical bands of equal count,
+# west to east, and each chain runs through one band. Inside a band the chain
+# climbs the western half and comes down the eastern half in short serpentine
+# rows, so that both of its ends lie at the south edge near the scan pins.
+# Chains never mix clocks, and each clock gets chains in proportion to its
+# flops. SDFHx1 has QN only, so the data inverts at every flop of a chain.
 set block [ord::get_db_block]
 set db [ord::get_db]
 set dbu [$block getDbUnitsPerMicron]
 set chains $::env(SCAN_CHAINS)
 set chain_max $::env(SCAN_CHAIN_MAX)
+set first_port [expr {[info exists ::env(SCAN_CHAIN_FIRST)] ? $::env(SCAN_CHAIN_FIRST) : 0}]
 set port_buffer [$db findMaster BUFx4_ASAP7_75t_R]
 
 # Follow a clock pin back through buffers, inverters and clock gates to the
@@ -73,66 +75,92 @@ proc place_near {inst bterm} {
 }
 
 # SCAN FLOPS
-set flops {}
-set roots {}
+set flops_of [dict create]
 foreach inst [$block getInsts] {
   if {![string match $::env(SCAN_FLOP)_* [[$inst getMaster] getName]]} continue
   set root [clock_root [$inst findITerm CLK]]
   if {$root == ""} {
     error "scan_stitch: no clock port found for [$inst getName]"
   }
-  if {$root ni $roots} {
-    lappend roots $root
-  }
   set box [$inst getBBox]
-  lappend flops [list $inst [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+  dict lappend flops_of $root [list $inst [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
-if {[llength $roots] != 1} {
-  error "scan_stitch: flops on clocks {$roots}, where every chain must keep to one clock"
+set roots [lsort [dict keys $flops_of]]
+set count 0
+foreach root $roots {
+  incr count [llength [dict get $flops_of $root]]
 }
-set count [llength $flops]
-set per_chain [expr {int(ceil(double($count) / $chains))}]
-if {$per_chain > $chain_max} {
-  error "scan_stitch: $count flops need chains of $per_chain, over $chain_max"
+if {[llength $roots] > $chains} {
+  error "scan_stitch: flops on clocks {$roots}, more clocks than $chains chains"
+}
+
+# CHAINS PER CLOCK
+# One chain for each clock first, then each further chain to the clock with
+# the longest chains.
+set chains_of [dict create]
+foreach root $roots {
+  dict set chains_of $root 1
+}
+for {set given [llength $roots]} {$given < $chains} {incr given} {
+  set longest ""
+  foreach root $roots {
+    set length [expr {double([llength [dict get $flops_of $root]]) / [dict get $chains_of $root]}]
+    if {$longest == "" || $length > $longest_length} {
+      set longest $root
+      set longest_length $length
+    }
+  }
+  dict incr chains_of $longest
 }
 
 # CHAIN ORDER
 set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
 set serpentine [expr {4 * $row_height}]
-set by_x [lsort -integer -index 1 $flops]
 set ordered {}
-for {set chain 0} {$chain < $chains} {incr chain} {
-  set band [lrange $by_x [expr {$chain * $per_chain}] [expr {($chain + 1) * $per_chain - 1}]]
-  set half [expr {[llength $band] / 2}]
-  set climb {}
-  foreach flop [lrange $band 0 [expr {$half - 1}]] {
-    lassign $flop inst x y
-    set level [expr {$y / $serpentine}]
-    lappend climb [list $inst $level [expr {$level % 2 ? -$x : $x}]]
+set clock_of_chain {}
+foreach root $roots {
+  set group [dict get $flops_of $root]
+  set group_chains [dict get $chains_of $root]
+  set per_chain [expr {int(ceil(double([llength $group]) / $group_chains))}]
+  if {$per_chain > $chain_max} {
+    error "scan_stitch: [llength $group] flops on $root need chains of $per_chain, over $chain_max"
   }
-  set descend {}
-  foreach flop [lrange $band $half end] {
-    lassign $flop inst x y
-    set level [expr {$y / $serpentine}]
-    lappend descend [list $inst $level [expr {$level % 2 ? $x : -$x}]]
+  set by_x [lsort -integer -index 1 $group]
+  for {set band_index 0} {$band_index < $group_chains} {incr band_index} {
+    set band [lrange $by_x [expr {$band_index * $per_chain}] [expr {($band_index + 1) * $per_chain - 1}]]
+    lappend clock_of_chain $root
+    set half [expr {[llength $band] / 2}]
+    set climb {}
+    foreach flop [lrange $band 0 [expr {$half - 1}]] {
+      lassign $flop inst x y
+      set level [expr {$y / $serpentine}]
+      lappend climb [list $inst $level [expr {$level % 2 ? -$x : $x}]]
+    }
+    set descend {}
+    foreach flop [lrange $band $half end] {
+      lassign $flop inst x y
+      set level [expr {$y / $serpentine}]
+      lappend descend [list $inst $level [expr {$level % 2 ? $x : -$x}]]
+    }
+    set climb [lsort -integer -index 2 $climb]
+    set climb [lsort -integer -index 1 $climb]
+    set descend [lsort -integer -index 2 $descend]
+    set descend [lsort -integer -decreasing -index 1 $descend]
+    set chain_flops {}
+    foreach entry [concat $climb $descend] {
+      lappend chain_flops [lindex $entry 0]
+    }
+    lappend ordered $chain_flops
   }
-  set climb [lsort -integer -index 2 $climb]
-  set climb [lsort -integer -index 1 $climb]
-  set descend [lsort -integer -index 2 $descend]
-  set descend [lsort -integer -decreasing -index 1 $descend]
-  set chain_flops {}
-  foreach entry [concat $climb $descend] {
-    lappend chain_flops [lindex $entry 0]
-  }
-  lappend ordered $chain_flops
 }
 
 # STITCH
 for {set chain 0} {$chain < $chains} {incr chain} {
-  set scan_in [$block findBTerm "scan_in\[$chain\]"]
-  set scan_out [$block findBTerm "scan_out\[$chain\]"]
+  set port [expr {$first_port + $chain}]
+  set scan_in [$block findBTerm "scan_in\[$port\]"]
+  set scan_out [$block findBTerm "scan_out\[$port\]"]
   if {$scan_in == "NULL" || $scan_out == "NULL"} {
-    error "scan_stitch: no scan_in or scan_out port for chain $chain"
+    error "scan_stitch: no scan_in or scan_out port $port for chain $chain"
   }
 
   # A buffer behind each scan input.
@@ -170,8 +198,7 @@ for {set chain 0} {$chain < $chains} {incr chain} {
   place_near $buffer $scan_out
 }
 
-set lengths {}
-foreach chain_flops $ordered {
-  lappend lengths [llength $chain_flops]
+for {set chain 0} {$chain < $chains} {incr chain} {
+  puts "Scan: chain [expr {$first_port + $chain}] of [llength [lindex $ordered $chain]] flops on [lindex $clock_of_chain $chain]"
 }
-puts "Scan: $count flops in $chains chains of {$lengths} on [lindex $roots 0]"
+puts "Scan: $count flops in $chains chains on {$roots}"

@@ -66,6 +66,11 @@ export MACRO_ROWS_HALO_Y = 1.08
 # SCAN
 export FLOW_SCAN_EN_FREE = 1
 export SCAN_FLOP = SDFHx1_ASAP7_75t
+# The tiles' 40 chains take scan ports 0 to 39. The top's own flops get the
+# last eight ports, split between core_clk and link_clk.
+export SCAN_CHAINS = 8
+export SCAN_CHAIN_FIRST = 40
+export SCAN_CHAIN_MAX = 1000
 
 # PLACEMENT
 # The outline is set by the tile row, so the top's own cells fill only a few
@@ -81,11 +86,18 @@ export POST_DETAIL_PLACE_TCL = $(COMMON_DIR)/place_repair.tcl
 # Port budgets follow the tree, so timing repair runs in the hook after the
 # SDC is sourced again.
 export SKIP_CTS_REPAIR_TIMING = 1
-export PRE_CTS_TCL = $(COMMON_DIR)/pre_cts.tcl
-export POST_CTS_TCL = $(COMMON_DIR)/post_cts.tcl
+export PRE_CTS_TCL = $(CLUSTER_DIR)/pre_cts.tcl
+export POST_CTS_TCL = $(CLUSTER_DIR)/post_cts.tcl
 export CTS_BUF_LIST = BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L
 export HOLD_SLACK_MARGIN = 15
 export SETUP_SLACK_MARGIN = 0
 
 # FINAL REPORT
 export PRE_FINAL_REPORT_TCL = $(CLUSTER_DIR)/final_report.tcl
+
+# GLOBAL ROUTE
+# Clock nets take M5 to M7. The spine's spill and state buses cross up to
+# 1,000 um, so the router assigns layers by resistance as well, which puts
+# the nets with the least slack on M6 and M7.
+export MIN_CLK_ROUTING_LAYER = M5
+export ENABLE_RESISTANCE_AWARE = 1

@@ -35,7 +35,9 @@ foreach inst [[ord::get_db_block] getInsts] {
     break
   }
 }
-if {$placed} {
+if {[info exists ::env(VIEW_SPEF)]} {
+  read_spef $::env(VIEW_SPEF)
+} elseif {$placed} {
   estimate_parasitics -placement
 }
 
@@ -73,4 +75,4 @@ if {$::env(VIEW_IDEAL_CLOCK)} {
   puts -nonewline $model [join $kept "\n"]
   close $model
 }
-puts "Tile view: $corner model from [file tail $::env(VIEW_ODB)], placed $placed, ideal clock $::env(VIEW_IDEAL_CLOCK)"
+puts "Tile view: $corner model from [file tail $::env(VIEW_ODB)], placed $placed, ideal clock $::env(VIEW_IDEAL_CLOCK), parasitics [expr {[info exists ::env(VIEW_SPEF)] ? [file tail $::env(VIEW_SPEF)] : "estimated"}]"

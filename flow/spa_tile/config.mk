@@ -31,3 +31,4 @@ include $(TILE_DIR)/synth.mk
 include $(TILE_DIR)/floorplan.mk
 include $(TILE_DIR)/place.mk
 include $(TILE_DIR)/cts.mk
+include $(TILE_DIR)/route.mk

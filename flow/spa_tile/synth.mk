@@ -1,7 +1,7 @@
 # SYNTHESIS
 export SYNTH_HDL_FRONTEND = slang
 export VERILOG_TOP_PARAMS = STATE_ENTRIES $(STATE_ENTRIES)
-STATE_ENTRIES ?= 16
+STATE_ENTRIES ?= 12
 
 # No full-adder cells and no ABC pass inside synth, so that arithmetic is
 # mapped for delay by the final ABC pass.
