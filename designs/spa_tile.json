@@ -57,7 +57,12 @@
   "seconds": 40,
   "instance": "dut.column[0].u_tile",
   "plusargs": [
-   "+test=workload"
+   "+test=workload",
+   "+test=arith",
+   "+test=spills",
+   "+test=banks",
+   "+test=control",
+   "+test=bist"
   ]
  },
  "spec": "doc/spec.rst",

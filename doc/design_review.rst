@@ -100,8 +100,8 @@ marked "open" has not yet shown the fix.
    * - R-5
      - The neighbour input path has about 250 ps less than the tile's spill output path for the same distance and select
      - medium
-     - Timed at the first top placement, from the neighbour pin to the destination register above tile 7
-     - top placement timing report: -330 ps at placement (open, listed in the run record)
+     - Measured first: -330 ps at the first top placement, -237 ps at the second and -361 ps after its clock tree, at the clock gate of the register above the farthest tile. The neighbour inputs now go to a neighbour register for each tile at the spine centre, merged into ``spill_in`` after the registers, with the same latencies and collision outcomes
+     - bench ``spills`` and ``neighbour`` (latencies and collisions); top timing from the pins to the neighbour registers and from those to ``spill_in`` in the runs after the change
 
 Not taken as proposed:
 
@@ -117,5 +117,3 @@ Not taken as proposed:
 - R-3. A deeper holding queue was not added. One slot with a host rule and a
   status bit gives the same guarantee, and the queue would fail the same way
   one access later.
-- R-5. Registering neighbour spills partway along the spine is kept in
-  reserve until the placed timing shows that the path fails.

@@ -14,7 +14,7 @@ Parameters
 ============== ======= ===================================================
 Name           Value   Meaning
 ============== ======= ===================================================
-STATE_ENTRIES  16      entries in each slice's state file (legal 12 to 24)
+STATE_ENTRIES  12      entries in each slice's state file (legal 12 to 24)
 ============== ======= ===================================================
 
 ``E`` below stands for ``STATE_ENTRIES``. Entry fields are 5 bits wide in every
@@ -140,7 +140,9 @@ Code                Value read
 any other           0
 =================== ==========================================
 
-A destination ``dst`` of ``E`` or more writes nothing.
+A destination entry of ``E`` or more (``dst``, ``spill_entry``, the ``entry``
+of a read or of ENTRY_WRITE) writes nothing, so it never meets another
+state-file write or pulses ``write_collision``.
 
 Operations, with ``a`` and ``b`` the operand bytes and ``cin`` the carry in:
 
@@ -249,7 +251,7 @@ a tile of this cluster (route 0)  ``E(x+3)``: spill_out, destination register
                                   beside the tile, write
 a tile of a neighbour (1, 2)      ``E(x+4)`` in the neighbour: spill_out, east
                                   or west output register, the neighbour's
-                                  destination register, write
+                                  neighbour register, write
 host (3)                          enters the output FIFO at ``E(x+3)``
 ================================= ============================================
 
@@ -259,8 +261,11 @@ cluster and by step n+4 of a neighbour in lockstep.
 
 Neighbour spill ports. ``spill_east_out_*`` and ``spill_west_out_*`` come
 from the output registers, loaded at ``E(x+2)``. ``spill_*_in_*`` are not
-registered at the pin and feed the destination registers directly, which are
-loaded at the end of the cycle in which the input is valid. An output register
+registered at the pin. They feed the neighbour registers at the spine centre
+directly, one for each tile, which are loaded at the end of the cycle in which
+the input is valid. In the next cycle a tile's ``spill_in`` carries its
+destination register's spill if there is one, else its neighbour register's,
+and the tile writes it at the end of that cycle. An output register
 loads a spill only when the neighbour's ``spill_*_out_ready`` is high in that
 cycle. Otherwise the spill is dropped and the sticky flag ``neighbour_drop``
 is set. ``spill_*_in_ready`` is a register that is 0 while this cluster's core
@@ -307,12 +312,14 @@ ALU result, spill and read response on one  The ALU result wins, then the spill,
 state-file entry of one slice in one cycle  response. Each loser is dropped and the tile pulses
                                             ``write_collision``; the top sets the sticky flag
                                             ``write_collision``
-Two sources into one destination register   The lowest source index wins: tiles 0 to 7 are
-(a tile's, the east or west output, the     sources 0 to 7, the east input 8, the west input
-host's) in one cycle                        9. Losers are dropped and ``spill_collision`` is
+Two sources for one tile, or for the east  The lowest source index wins: tiles 0 to 7 are
+or west output or the host, in one cycle    sources 0 to 7, the east input 8, the west input
+                                            9. Losers are dropped and ``spill_collision`` is
                                             set. The configuration engine (source 10) only
                                             takes a cycle in which no other source targets
-                                            that register, so it never loses data
+                                            that tile, so it never loses data. A tile's
+                                            spill and a neighbour's for one tile meet at
+                                            its ``spill_in``, with the same outcome
 Two requests at one bank in one cycle       The lowest tile index wins, whether read or write.
                                             Losers are dropped and ``bank_collision`` is set.
                                             The configuration engine takes only a free cycle
@@ -344,6 +351,8 @@ acted on. RUN while running reloads the remaining count at the strobe.
 Halted means that no step has been issued for 8 cycles, so that every spill
 and response of the last step has landed. With the last step issued in cycle
 c, halted is 1 from cycle c+9. It is 0 while BIST runs and 1 after reset.
+The engines' busy flags are registered at the sequencer, so BIST here lasts
+one cycle past the engines' last access, for strobes and for halted alike.
 ``running`` in the status register is 1 while a step was issued in the last 8
 cycles.
 
@@ -382,7 +391,7 @@ INSTR_WRITE writes one half of the word of one step of one column (tile):
 half 0 is word bits 255:0, half 1 bits 511:256. Data beat k carries bits
 ``64k+63:64k`` of the half. ENTRY_WRITE writes the beat into one entry of one
 group of a tile's state files, byte k into slice ``8 * group + k``, through
-that tile's destination register. SET_LENGTH also sets ``pc`` to 0.
+that tile's neighbour register. SET_LENGTH also sets ``pc`` to 0.
 
 Cluster to host. Every packet is two beats, a header and one data beat.
 
@@ -399,7 +408,7 @@ never wait behind an access. An access is decoded and then waits, if it has
 to, in the configuration engine's single holding slot, while decoding goes
 on. INSTR_WRITE, SET_LENGTH and BIST_START wait until the sequencer is
 halted. ENTRY_WRITE waits for a cycle in which no tile or neighbour targets
-that tile's destination register, and BANK_WRITE and BANK_READ for a cycle in
+that tile, and BANK_WRITE and BANK_READ for a cycle in
 which no tile requests that bank. Once halted every access completes within a
 few cycles. A second access that arrives while the slot is taken stops
 decoding until the slot is free, which could hold a HALT behind it. The host

@@ -34,9 +34,10 @@ Top (``spa_cluster``):
   ``instr_word`` pins directly.
 - One 256-bit staging register per column, loaded from the 64-bit
   configuration bus in four beats.
-- The cross-tile spill network: one destination register beside each tile,
-  the east and west output registers at the ends of the spine, and the host
-  register at the centre.
+- The cross-tile spill network: for each tile a destination register beside
+  it for the tiles' spills and a neighbour register at the spine centre for
+  the neighbour inputs and the configuration engine, the east and west output
+  registers at the ends of the spine, and the host register at the centre.
 - The state arbiter and four ``fakeram_256x64`` state banks at the spine
   centre, with a request register per bank and a response register beside
   each tile.
@@ -73,7 +74,7 @@ Path                                    Cycles   Registers
 carry across a group of eight slices    1        none (inside X)
 spill, tile to tile in the cluster      3        spill_out, destination register, write
 spill, tile to a neighbour's tile       4        spill_out, east/west output register,
-                                                 neighbour's destination register, write
+                                                 neighbour's neighbour register, write
 state bank read, issue to landing       5        request, bank request, SRAM, response,
                                                  write
 ======================================= ======== ==========================================
@@ -81,6 +82,17 @@ state bank read, issue to landing       5        request, bank request, SRAM, re
 The requirement allows four cycles for a spill to any other tile, so the
 neighbour path uses the whole allowance. This is why the neighbour inputs are
 not registered at the pin and why the tile has no ``spill_in`` register.
+
+The neighbour inputs first fed the destination registers beside the tiles,
+so a spill from the east pin had to reach the register above tile 0, about
+950 um and an 11-to-1 select away, in the 690 ps that the 560 ps budget
+leaves. That path missed by 237 ps at placement and by 361 ps after the clock
+tree, at the clock gate of that register. The neighbour inputs now go to a
+second register for each tile at the spine centre, about half the row from
+either pin, and the merge into ``spill_in`` happens after the registers,
+inside the tile's 350 ps input budget. The configuration engine shares the
+neighbour register and still takes only a cycle that no tile or neighbour
+wants, so every collision outcome and latency stays as before.
 
 Clocks and modes
 ----------------
@@ -112,7 +124,9 @@ tile instr_*                      450 ps       218 ps SRAM clock to output, 8 um
 tile instr_run, core_rst_n        400 ps       replica register in the south band
 tile spill_out_* (output)         850 ps       top crosses up to 830 um and an 11-to-1
                                                select to the destination register
-tile spill_in_* (input)           350 ps       destination register beside the tile
+tile spill_in_* (input)           350 ps       destination register beside the tile, or
+                                               neighbour register at the centre and a
+                                               2-to-1 merge
 tile state_req_* (output)         800 ps       up to 420 um to the bank request register
 tile state_rsp_* (input)          700 ps       response register beside the tile
 ================================= ============ =========================================
@@ -171,9 +185,9 @@ tile. The pair is 2 x 33.25 + 20 = 86.5 um wide, which fits under a 94 um
 tile. A south band of about 30 um holds the PC replicas, staging registers,
 BIST engines and the configuration bus, with the link logic at its centre next
 to the link pins. North of the tiles the spine holds each destination register
-above its tile, the four state banks and the configuration engine at the
-centre (two banks facing two across a channel), and the east and west output
-registers at the ends.
+above its tile, the eight neighbour registers, the four state banks and the
+configuration engine at the centre (two banks facing two across a channel),
+and the east and west output registers at the ends.
 
 The width is 8 x 94 + 7 x 10 + 2 x 12 = 846 um, so the 2:1 outline is about
 846 x 423 um. The SRAM band (84 um), the tile row (63 um), the south band and
@@ -207,7 +221,7 @@ Sizes
 ========================= ============== ==========================================
 Figure                    Plan estimate  Measured (runs/trial-place.rst)
 ========================= ============== ==========================================
-tile cells                26,000         31,154 at 16 entries, no buffers or ties
+tile cells                26,000         27,767 at 12 entries (31,154 at 16), no buffers or ties
 top cells                 17,000         29,836, no buffers or ties
 tile die                  94 x 63 um     117.7 x 79.1 um
 top die                   846 x 423 um   1034.2 x 517.3 um

@@ -19,6 +19,7 @@ CASES = os.path.join(REPOSITORY, "tests", "cases")
 SETTLE = 40           # core cycles from the last configuration beat to a start
 BURST_VECTORS = 6     # vectors in one run, within the host pacing rule
 ZERO = 20             # operand code that reads 0
+BEYOND = range(STATE_ENTRIES, STATE_ENTRIES + 4)   # the four codes above the last entry
 LOAD_BLOCK = 150      # instruction packets between breaks in the host queue
 
 # Link timings of the robustness sweep. Every case must give the same beats
@@ -429,10 +430,10 @@ ALL_SOURCES = {(t, s, e) for t in range(TILES) for s in range(SLICES) for e in r
 
 SWEEP_OPS = (ADD, SUB, AND, OR, XOR, SHL, SHR, CMP, MOV, NOT, SEL)
 SWEEP_WEIGHTS = (4, 3, 1, 1, 2, 1, 1, 2, 1, 1, 1)
-AHEAD = 4             # sweeps read entries at least this far ahead of the landings
-DUMP_STEPS = 32       # one pass of a paired dump
-RESPONSE_STEPS = 64   # response sweep, tiles 0 to 3 first
-FOLD_STEPS = 19       # fifteen adds, then four steps of bank writes
+AHEAD = 4                            # sweeps read entries at least this far ahead of the landings
+DUMP_STEPS = 2 * STATE_ENTRIES       # one pass of a paired dump
+RESPONSE_STEPS = 4 * STATE_ENTRIES   # response sweep, tiles 0 to 3 first
+FOLD_STEPS = STATE_ENTRIES + 3       # adds into the sum entry, then four steps of bank writes
 
 
 def settled(case):
@@ -483,7 +484,7 @@ def written_since(model, mark):
 def new_state(case, rng):
     for tile in range(TILES):
         for group in range(2):
-            for entry in range(16):
+            for entry in range(STATE_ENTRIES):
                 case.entry(tile, group, entry, rng.getrandbits(64))
 
 
@@ -952,8 +953,8 @@ def spill_sweep(rng, model, first, used):
 
 WORKLOAD_STEPS = 16
 WORKLOAD_RUN = 1504
-DATA_ENTRIES = 14      # entries 14 and 15 hold bank addresses and are never written
-ADDRESS_ENTRIES = (14, 15)
+DATA_ENTRIES = STATE_ENTRIES - 2   # the two entries above hold bank addresses and are never written
+ADDRESS_ENTRIES = (STATE_ENTRIES - 2, STATE_ENTRIES - 1)
 
 
 def forbidden_reads(tile_ops, length):
@@ -978,7 +979,7 @@ def workload_tile_ops(rng, length):
     def source(op):
         op.group = rng.randrange(2)
         reads = op.state_en and not op.state_write
-        op.entry = rng.randrange(DATA_ENTRIES if reads else 16)
+        op.entry = rng.randrange(DATA_ENTRIES if reads else STATE_ENTRIES)
 
     tile_ops = {}
     for step in range(length):
@@ -1013,7 +1014,7 @@ def workload_schedule(rng, length):
             schedule.words[(step, tile)] = (slice_ops, tile_ops[(step, tile)])
             for s in range(SLICES):
                 blocked = forbidden.get((step, tile, s // 8), set())
-                choices = [e for e in range(16) if e not in blocked]
+                choices = [e for e in range(STATE_ENTRIES) if e not in blocked]
                 if loaded[tile][s]:
                     choices += [XBAR_FLAGS, XBAR_DATA]
                 slice_ops[s] = SliceOp(ADD, dst=rng.randrange(DATA_ENTRIES), a=rng.choice(choices),
@@ -1034,7 +1035,7 @@ def workload():
     pool = rng.sample(range(256), 8)
     for tile in range(TILES):
         for group in range(2):
-            for entry in range(16):
+            for entry in range(STATE_ENTRIES):
                 if entry in ADDRESS_ENTRIES:
                     value = join([rng.choice(pool) for _ in range(8)])
                 else:
@@ -1130,13 +1131,16 @@ def arith():
     init(1, 1, 2, f_values[2])
     init(1, 1, 3, f_values[3])
     init(1, 1, 7, rng.getrandbits(64))
-    # Other ops in the top slices keep the flags. Destination 20 writes nothing, and a
-    # decoder that drops bit 4 of dst would hit entry 4, which is read back.
+    # Other ops in the top slices keep the flags. Destination 20 and the codes just
+    # above the last entry write nothing, and a decoder that drops bit 4 of dst would
+    # hit entry 4, which is read back.
     schedule.op(1, 1, 7, AND, 20, 2, 3)
-    schedule.op(1, 1, 15, MOV, 20, 2)
+    schedule.op(1, 1, 15, MOV, BEYOND[0], 2)
     schedule.op(1, 1, 9, ADD, 20, 0, 1)
     schedule.op(1, 1, 10, NOP, xsel=9, xen=1)
-    schedule.op(1, 1, 14, NOT, 20, 0)
+    schedule.op(1, 1, 12, MOV, BEYOND[1], 2)
+    schedule.op(1, 1, 13, NOT, BEYOND[2], 3)
+    schedule.op(1, 1, 14, NOT, BEYOND[3], 0)
     schedule.wide(2, 1, 0, ADD, 5, 2, 3, first=3)
     schedule.wide(2, 1, 1, ADD, 5, 2, 3, first=3)
     schedule.op(3, 1, 10, MOV, 7, XBAR_DATA)
@@ -1169,9 +1173,10 @@ def arith():
         schedule.op(1, 2, lane, op, 5, 0, shamt=shamt)
     schedule.op(1, 2, 4, XOR, 5, 0, 0)
     schedule.op(1, 2, 5, SUB, 5, 0, 1, 1)
-    shifted = [(x[0] << 3) & 0xFF, x[1] >> 5, x[2], x[3] >> 7, 0, (x[5] - y[5]) & 0xFF]
-    shifted += split(values[(2, 0, 5)])[6:]
-    result(2, 0, 5, 2, join(shifted), "single-slice shifts")
+    schedule.op(1, 2, 6, SUB, 5, BEYOND[0], BEYOND[1], 0)
+    schedule.op(1, 2, 7, ADD, 5, BEYOND[2], BEYOND[3], 1)
+    shifted = [(x[0] << 3) & 0xFF, x[1] >> 5, x[2], x[3] >> 7, 0, (x[5] - y[5]) & 0xFF, 0xFF, 1]
+    result(2, 0, 5, 2, join(shifted), "single-slice shifts, codes above the last entry read 0")
 
     p, q = [rng.getrandbits(8) for _ in range(8)], [rng.getrandbits(8) for _ in range(8)]
     p[2], q[2] = 0x10, 0x20     # less
@@ -1346,12 +1351,12 @@ def spills():
 
     # loop on the register of tile 6
     loop_value = init(0, 0, 3)
-    schedule.spill(0, 0, ROUTE_TILE, 6, 0, 12, 0, 3)
-    schedule.spill(1, 0, ROUTE_TILE, 5, 0, 12, 0, 3)
+    schedule.spill(0, 0, ROUTE_TILE, 6, 0, 11, 0, 3)
+    schedule.spill(1, 0, ROUTE_TILE, 5, 0, 11, 0, 3)
     config_value = rng.getrandbits(64)
-    result(6, 0, 12, 4, loop_value, "loop spill into tile 6")
-    result(5, 0, 12, 4, loop_value, "loop spill into tile 5")
-    result(6, 1, 12, 2, config_value, "ENTRY_WRITE while running")
+    result(6, 0, 11, 4, loop_value, "loop spill into tile 6")
+    result(5, 0, 11, 4, loop_value, "loop spill into tile 5")
+    result(6, 1, 11, 2, config_value, "ENTRY_WRITE while running")
 
     # route latencies
     n = 2
@@ -1414,7 +1419,16 @@ def spills():
     result(1, 1, 11, 17, join(merged), "ALU wins over the spill in one slice")
     blocks.append((14, 17))
 
-    length = schedule.place_vectors(results, first=n, avoid=[13])
+    # Codes above the last entry name no entry, so a spill and an ALU result there
+    # do not collide.
+    for source, target, entry in zip(range(4), range(4, 8), BEYOND):
+        init(source, 0, 4)
+        init(target, 0, 4)
+        schedule.spill(17, source, ROUTE_TILE, target, 0, entry, 0, 4)
+        schedule.wide(19, target, 0, NOT, entry, 4, first=0, rest=0)
+    blocks.append((17, 20))
+
+    length = max(schedule.place_vectors(results, first=n, avoid=[13]), 20)
     case.load(schedule, range(length))
 
     case.beats(set_length(2))
@@ -1422,7 +1436,7 @@ def spills():
     case.idle(SETTLE)
     case.start()
     case.idle(10)
-    case.entry(6, 1, 12, config_value)
+    case.entry(6, 1, 11, config_value)
     case.idle(200 + 12)
     case.beats(set_length(256))
 
@@ -1432,7 +1446,7 @@ def spills():
         case.bursts(schedule, first, last)
         case.status()
         case.clear()
-    case.bursts(schedule, 17, length)
+    case.bursts(schedule, 20, length)
     case.status()
 
     # every group entry of every tile takes one spill, folded into the banks
@@ -1465,7 +1479,7 @@ def banks():
     schedule = Schedule()
     results = []
     memory = {}
-    address_entry = 15
+    address_entry = STATE_ENTRIES - 1
 
     def init(tile, group, entry, value=None):
         value = rng.getrandbits(64) if value is None else value
@@ -1511,32 +1525,32 @@ def banks():
 
     # loop on bank 0
     loop_data = init(0, 0, 0)
-    init(0, 1, 13)
-    schedule.request(0, 0, 0, 0, 0, address_entry, 1, 13)
+    init(0, 1, 9)
+    schedule.request(0, 0, 0, 0, 0, address_entry, 1, 9)
     schedule.request(1, 0, 1, 0, 1, address_entry, 0, 0)
     memory[(0, loop_write)] = loop_data
-    result(0, 1, 13, 5, loop_value, "loop read of bank 0")
+    result(0, 1, 9, 5, loop_value, "loop read of bank 0")
 
     # indexed writes
     base = init(1, 0, 0)
     step_size = init(1, 0, 1)
-    init(1, 1, 14, index)
-    init(1, 1, 13, 1)
+    init(1, 1, 10, index)
+    init(1, 1, 9, 1)
     for step in range(3, 7):
         schedule.wide(step, 1, 0, ADD, 0, 0, 1, first=0)
-        schedule.op(step, 1, 8, ADD, 14, 14, 13)
-        schedule.request(step, 1, 1, 1, 8, 14, 0, 0)
+        schedule.op(step, 1, 8, ADD, 10, 10, 9)
+        schedule.request(step, 1, 1, 1, 8, 10, 0, 0)
         memory[(1, index + step - 3)] = (base + (step - 3) * step_size) & MASK64
 
     # indexed reads
     result(3, 1, 4, 7, old[index + 3], "read before the write")
     schedule.request(2, 3, 0, 1, 0, address_entry, 1, 4)
     init(3, 1, 4)
-    init(2, 1, 14, index + 3)
-    init(2, 1, 13, 0xFF)
+    init(2, 1, 10, index + 3)
+    init(2, 1, 9, 0xFF)
     for k, step in enumerate(range(7, 11)):
-        schedule.op(step, 2, 8, ADD, 14, 14, 13)
-        schedule.request(step, 2, 0, 1, 8, 14, 0, 4 + k)
+        schedule.op(step, 2, 8, ADD, 10, 10, 9)
+        schedule.request(step, 2, 0, 1, 8, 10, 0, 4 + k)
         init(2, 0, 4 + k)
         result(2, 0, 4 + k, step + 5, memory[(1, index + 3 - k)],
                "write seen by the next step" if k == 0 else "indexed read")
@@ -1593,7 +1607,16 @@ def banks():
     result(5, 0, 10, 23, join(merged), "ALU wins over a response")
     blocks.append((18, 23))
 
-    length = schedule.place_vectors(results, first=2)
+    # Codes above the last entry name no entry, so a response, a spill and an ALU
+    # result there do not collide.
+    for (target, bank, source, source_entry), entry in zip([(3, 1, 5, 0), (4, 0, 6, 0), (2, 3, 7, 8), (1, 2, 0, 0)],
+                                                           BEYOND):
+        schedule.request(23, target, 0, bank, 0, address_entry, 1, entry)
+        schedule.spill(25, source, ROUTE_TILE, target, 1, entry, 0, source_entry)
+        schedule.wide(27, target, 1, MOV, entry, ZERO, first=0, rest=0)
+    blocks.append((23, 28))
+
+    length = max(schedule.place_vectors(results, first=2), 28)
     case.load(schedule, range(length))
 
     # accesses while running
@@ -1611,7 +1634,7 @@ def banks():
     case.idle(100 + 12)
     case.beats(set_length(256))
 
-    blocks.append((23, length))
+    blocks.append((28, length))
     for first, last in blocks:
         case.bursts(schedule, first, last)
         case.status()
@@ -1663,8 +1686,9 @@ def control():
         return value
 
     address = 0x33
+    address_entry = STATE_ENTRIES - 1
     for tile in (2, 4):
-        init(tile, 0, 15, join([address] + [0] * 7))
+        init(tile, 0, address_entry, join([address] + [0] * 7))
     for tile, group, entry in [(0, 0, 0), (0, 0, 1), (3, 0, 0), (1, 0, 0), (1, 0, 1), (2, 0, 0), (5, 1, 0),
                                (6, 1, 0), (7, 0, 0), (7, 0, 1), (0, 1, 6), (1, 1, 3), (6, 0, 4), (4, 0, 5),
                                (2, 1, 7), (1, 0, 6)]:
@@ -1674,14 +1698,14 @@ def control():
     # five-step schedule
     schedule.wide(0, 0, 0, ADD, 2, 0, 1, first=0)
     schedule.spill(0, 0, ROUTE_EAST, 1, 1, 3, 0, 0)
-    schedule.request(0, 2, 1, 1, 0, 15, 0, 0)
+    schedule.request(0, 2, 1, 1, 0, address_entry, 0, 0)
     for k in range(8):
         schedule.op(0, 3, k, SHL, 2, 0, shamt=4, xsel=max(k - 1, 0), xen=int(k > 0))
         if k:
             schedule.op(1, 3, k, OR, 2, 2, XBAR_DATA)
     schedule.vector(0, 6, 1, 0)
     schedule.wide(1, 0, 0, ADD, 3, 1, 0, first=3)
-    schedule.request(1, 4, 0, 1, 0, 15, 0, 5)
+    schedule.request(1, 4, 0, 1, 0, address_entry, 0, 5)
     schedule.vector(1, 1, 0, 0)
     schedule.spill(2, 5, ROUTE_TILE, 6, 0, 4, 1, 0)
     schedule.op(2, 1, 0, CMP, 6, 0, 1)
@@ -1690,7 +1714,7 @@ def control():
     schedule.vector(2, 7, 0, 0)
     schedule.wide(4, 7, 0, ADD, 0, 0, 1, first=0)
     schedule.spill(4, 7, ROUTE_WEST, 0, 1, 6, 0, 0)
-    schedule.request(4, 2, 0, 1, 0, 15, 1, 7)
+    schedule.request(4, 2, 0, 1, 0, address_entry, 1, 7)
     for tile, group, entry, ready in [(0, 0, 2, 1), (0, 0, 3, 2), (1, 1, 3, 4), (3, 0, 2, 2), (4, 0, 5, 6),
                                       (6, 0, 4, 5), (1, 0, 6, 4), (7, 0, 0, 5), (0, 1, 6, 8), (2, 1, 7, 9)]:
         results.append((tile, group, entry, ready))
@@ -1727,13 +1751,13 @@ def control():
     single = Schedule()
     single.wide(0, 0, 0, ADD, 0, 0, 1, first=0)
     single.vector(0, 0, 0, 0)
-    single.request(0, 1, 1, 2, 0, 15, 0, 1)
+    single.request(0, 1, 1, 2, 0, address_entry, 0, 1)
     single.spill(0, 2, ROUTE_EAST, 3, 1, 9, 0, 2)
     single.wide(0, 4, 1, ADD, 9, 0, 1, first=0)
     for tile, group, entry in [(1, 0, 1), (2, 0, 2), (4, 1, 0), (4, 1, 1), (3, 1, 9), (4, 1, 9)]:
         case.entry(tile, group, entry, rng.getrandbits(64))
     busy_address, held_address = 0x44, 0x45
-    case.entry(1, 0, 15, join([busy_address] + [0] * 7))
+    case.entry(1, 0, address_entry, join([busy_address] + [0] * 7))
     case.load(single, [0])
     case.beats(set_length(1))
     case.run(1)
@@ -1837,7 +1861,7 @@ def bist(covered):
 
     for tile in range(TILES):
         for group in range(2):
-            for entry in range(16):
+            for entry in range(STATE_ENTRIES):
                 case.entry(tile, group, entry, value_word())
     for (bank, address), word in sorted(words.items()):
         case.beats(bank_write(bank, address, word))

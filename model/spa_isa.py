@@ -1,7 +1,7 @@
 from dataclasses import dataclass
 
 # SIZES
-STATE_ENTRIES = 16
+STATE_ENTRIES = 12
 TILES = 8
 SLICES = 16
 BANKS = 4

@@ -6,16 +6,16 @@ sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
 from spa_isa import (
     ADD, CMD_BEAT, CMD_DRAIN, CMD_END, CMD_IDLE, CMD_START, CMP, MOV, OR, ROUTE_HOST, ROUTE_TILE, SEL,
-    SHL, SHR, SUB, TILES, XBAR_DATA, SliceOp, TileOp, bank_write, encode_word, entry_write,
+    SHL, SHR, STATE_ENTRIES, SUB, TILES, XBAR_DATA, SliceOp, TileOp, bank_write, encode_word, entry_write,
     instr_write, run, slice_lsb, status_clear, status_read, word_half,
 )
 from spa_model import Cluster, Tile
 
 
 def blank_tile():
-    tile = Tile(0, 16)
+    tile = Tile(0, STATE_ENTRIES)
     for s in range(16):
-        tile.state[s] = [0] * 16
+        tile.state[s] = [0] * STATE_ENTRIES
     return tile
 
 
@@ -115,11 +115,21 @@ class SliceOperations(unittest.TestCase):
         ops[3] = SliceOp(SEL, 2, 0, 1)
         self.assertEqual(tile.execute(encode_word(ops, TileOp())).alu_writes, [(3, 2, 5)])
 
-    def test_destination_of_16_or_more_writes_nothing(self):
+    def test_destination_past_the_last_entry_writes_nothing(self):
         tile = blank_tile()
+        put(tile, 0, 0, 0x0807_0605_0403_0201)
         ops = nops()
-        ops[0] = SliceOp(MOV, 20, 0)
+        for k, dst in enumerate([STATE_ENTRIES, STATE_ENTRIES + 1, STATE_ENTRIES + 3, 20, 29]):
+            ops[k] = SliceOp(MOV, dst, 0)
         self.assertEqual(tile.execute(encode_word(ops, TileOp())).alu_writes, [])
+
+    def test_codes_past_the_last_entry_read_0(self):
+        tile = blank_tile()
+        put(tile, 0, STATE_ENTRIES - 1, 0x0807_0605_0403_0201)
+        ops = nops()
+        ops[:8] = [SliceOp(OR, 0, STATE_ENTRIES - 1 + k % 2, STATE_ENTRIES + k // 2) for k in range(8)]
+        result = tile.execute(encode_word(ops, TileOp()))
+        self.assertEqual(get(tile, 0, 0, result.alu_writes), 0x0007_0005_0003_0001)
 
 
 class WordLayout(unittest.TestCase):
@@ -172,8 +182,8 @@ class ClusterTiming(unittest.TestCase):
 
     def test_bank_read_is_seen_by_step_n_plus_5(self):
         old, new = 0x0A0A, 0x0B0B
-        setup = [entry_write(2, 0, 15, 0x40), entry_write(2, 1, 3, old), bank_write(3, 0x40, new)]
-        read = TileOp(state_en=1, bank=3, addr_slice=0, addr_entry=15, group=1, entry=3)
+        setup = [entry_write(2, 0, 11, 0x40), entry_write(2, 1, 3, old), bank_write(3, 0x40, new)]
+        read = TileOp(state_en=1, bank=3, addr_slice=0, addr_entry=11, group=1, entry=3)
         look = TileOp(spill_en=1, route=ROUTE_HOST, spill_tile=2, group=1, entry=3)
         words = [(0, 2, encode_word(nops(), read)), (4, 2, encode_word(nops(), look)),
                  (5, 2, encode_word(nops(), look))]
@@ -182,10 +192,10 @@ class ClusterTiming(unittest.TestCase):
         self.assertEqual(beats[0], 0x1200_0000_0000_0680)
 
     def test_bank_log_lists_tile_writes_in_order(self):
-        setup = [entry_write(0, 0, 15, 0x21), entry_write(5, 0, 15, 0x0700), entry_write(5, 1, 2, 0x55)]
-        first = TileOp(state_en=1, state_write=1, bank=1, addr_slice=0, addr_entry=15)
-        second = TileOp(state_en=1, state_write=1, bank=2, addr_slice=1, addr_entry=15, group=1, entry=2)
-        read = TileOp(state_en=1, bank=3, addr_slice=0, addr_entry=15)
+        setup = [entry_write(0, 0, 11, 0x21), entry_write(5, 0, 11, 0x0700), entry_write(5, 1, 2, 0x55)]
+        first = TileOp(state_en=1, state_write=1, bank=1, addr_slice=0, addr_entry=11)
+        second = TileOp(state_en=1, state_write=1, bank=2, addr_slice=1, addr_entry=11, group=1, entry=2)
+        read = TileOp(state_en=1, bank=3, addr_slice=0, addr_entry=11)
         words = [(0, 0, encode_word(nops(), first)), (1, 5, encode_word(nops(), second)),
                  (2, 0, encode_word(nops(), read))]
         model, _ = self.script(words, 3, setup)

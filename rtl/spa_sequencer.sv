@@ -20,6 +20,7 @@ module spa_sequencer (
   localparam logic [3:0] QUIET_LIMIT = 4'd10;    // eight cycles after the last instr_run
 
   logic        start_q;
+  logic        bist_hold_q;
   logic        run_armed_q;
   logic        halt_armed_q;
   logic [31:0] count_armed_q;
@@ -50,9 +51,20 @@ module spa_sequencer (
     end
   end
 
+  // BIST HOLD
+  // The engines' busy flags come from across the south band, so they are
+  // registered here. bist_start covers the cycle before the register sees them.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      bist_hold_q <= 1'b0;
+    end else begin
+      bist_hold_q <= bist_start | bist_busy;
+    end
+  end
+
   // A strobe in the cycle of bist_start is ignored as well, because the engines
   // are not busy yet and the first BIST access would meet the first step.
-  assign strobe = start_q & ~bist_start & ~bist_busy;
+  assign strobe = start_q & ~bist_start & ~bist_hold_q;
   assign run_strobe = strobe & run_armed_q;
   assign halt_strobe = strobe & halt_armed_q;
 
@@ -160,7 +172,7 @@ module spa_sequencer (
     end else begin
       quiet_q <= quiet_next;
       running_q <= running_next;
-      halted_q <= ~running_next & ~bist_start & ~bist_busy;
+      halted_q <= ~running_next & ~bist_start & ~bist_hold_q;
     end
   end
 

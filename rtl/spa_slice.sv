@@ -1,6 +1,6 @@
 // One 8-bit slice processor: operand read, ALU, shifter and comparator.
 module spa_slice #(
-  parameter int STATE_ENTRIES = 16
+  parameter int STATE_ENTRIES = 12
 ) (
   input  logic [28:0]                    instr,          // slice field without the reserved bit
   input  logic [STATE_ENTRIES-1:0][7:0]  entries,

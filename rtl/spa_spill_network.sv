@@ -1,4 +1,4 @@
-// Cross-tile spill network: request decode at the sources, one register per destination.
+// Cross-tile spill network with destination and neighbour registers.
 module spa_spill_network (
   input  logic             clk,
   input  logic             rst_n,
@@ -131,17 +131,35 @@ module spa_spill_network (
   assign host_source_tag[10:8] = '0;
 
   // TILE DESTINATIONS
+  // Each tile has two registers. The destination register beside the tile
+  // takes the tiles' spills, and a neighbour register at the spine centre
+  // takes the east and west inputs and the configuration engine, so that no
+  // neighbour pin has to cross the whole row in one cycle. The tile's spill_in
+  // takes the destination register when it holds a spill, else the neighbour
+  // register. The configuration engine only takes a cycle in which no tile
+  // targets the tile either, so the lowest source still wins.
   /* verilator lint_off PINCONNECTEMPTY */
   for (genvar t = 0; t < 8; t++) begin : destination
-    logic [10:0] request;
+    logic [10:0]      near_request;
+    logic [10:0]      far_request;
+    logic             near_valid;
+    logic [5:0]       near_tag;
+    logic [63:0]      near_data;
+    logic             near_collision;
+    logic             far_valid;
+    logic [5:0]       far_tag;
+    logic [63:0]      far_data;
+    logic             far_collision;
 
     for (genvar s = 0; s < 8; s++) begin : column
-      assign request[s] = tile_request[s][t];
+      assign near_request[s] = tile_request[s][t];
     end
 
-    assign request[8] = east_live & (east_in_tag[8:6] == 3'(t));
-    assign request[9] = west_live & (west_in_tag[8:6] == 3'(t));
-    assign request[10] = cfg_valid & (cfg_tile == 3'(t));
+    assign near_request[10:8] = 3'b000;
+    assign far_request[7:0] = 8'h00;
+    assign far_request[8] = east_live & (east_in_tag[8:6] == 3'(t));
+    assign far_request[9] = west_live & (west_in_tag[8:6] == 3'(t));
+    assign far_request[10] = cfg_valid & (cfg_tile == 3'(t)) & ~(|near_request[7:0]);
 
     spa_spill_destination #(
       .TAG_WIDTH (6)
@@ -149,17 +167,42 @@ module spa_spill_network (
       .clk          (clk),
       .rst_n        (rst_n),
       .scan_en      (scan_en),
-      .request      (request),
+      .request      (near_request),
       .source_tag   (tile_source_tag),
       .source_data  (source_data),
       .out_ready    (1'b1),
-      .valid        (tile_in_valid[t]),
-      .tag          (tile_in_tag[t]),
-      .data         (tile_in_data[t]),
-      .collision    (tile_collision[t]),
+      .valid        (near_valid),
+      .tag          (near_tag),
+      .data         (near_data),
+      .collision    (near_collision),
+      .drop         (),
+      .config_taken ()
+    );
+
+    spa_spill_destination #(
+      .TAG_WIDTH (6)
+    ) u_neighbour (
+      .clk          (clk),
+      .rst_n        (rst_n),
+      .scan_en      (scan_en),
+      .request      (far_request),
+      .source_tag   (tile_source_tag),
+      .source_data  (source_data),
+      .out_ready    (1'b1),
+      .valid        (far_valid),
+      .tag          (far_tag),
+      .data         (far_data),
+      .collision    (far_collision),
       .drop         (),
       .config_taken (tile_taken[t])
     );
+
+    // A neighbour spill that meets a tile's spill here is dropped. The
+    // configuration engine never meets one, as its request above shows.
+    assign tile_in_valid[t] = near_valid | far_valid;
+    assign tile_in_tag[t] = near_valid ? near_tag : far_tag;
+    assign tile_in_data[t] = near_valid ? near_data : far_data;
+    assign tile_collision[t] = near_collision | far_collision | (near_valid & far_valid);
   end
 
   // EDGE OUTPUTS

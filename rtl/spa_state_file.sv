@@ -1,6 +1,6 @@
 // State file of one slice, one leaf clock gate per entry.
 module spa_state_file #(
-  parameter int STATE_ENTRIES = 16
+  parameter int STATE_ENTRIES = 12
 ) (
   input  logic                           write_clk,
   input  logic                           scan_en,

@@ -1,6 +1,6 @@
 // Tile of sixteen slice processors with carry lookahead, spill crossbar and port registers.
 module spa_tile #(
-  parameter int STATE_ENTRIES = 16
+  parameter int STATE_ENTRIES = 12
 ) (
   input  logic         core_clk,
   input  logic         core_rst_n,

@@ -2,7 +2,8 @@
 # Drawn around the placed macros: each column's staging, BIST and PC replica
 # in the south band under its SRAM pair and in the pair's inner channel; the
 # destination and response registers of each tile in the spine right above
-# it; the east and west output registers at the ends of the spine; the link
+# it; the neighbour registers at the spine centre; the east and west output
+# registers at the ends of the spine; the link
 # between the SRAM pairs of columns 3 and 4, next to its pins. The global
 # placer keeps each group inside its region, and place.tcl dissolves the
 # groups once global placement is done.
@@ -62,8 +63,17 @@ for {set column 0} {$column < 8} {incr column} {
   set pairs($column) [list [$west xMin] [$east xMax]]
 }
 
-# OUTPUT REGISTERS
+# NEIGHBOUR REGISTERS
+# At the spine centre, above the destination registers of tiles 3 and 4, so
+# that the east and west pins and the farthest tile are each about half the
+# row away.
 set spine [expr {[$tiles(0) yMax] + $spine_band}]
+set centre_west [expr {([$tiles(3) xMin] + [$tiles(3) xMax]) / 2}]
+set centre_east [expr {([$tiles(4) xMin] + [$tiles(4) xMax]) / 2}]
+guide neighbour {^u_spill/destination\\\[[0-7]\\\]\.u_neighbour/} \
+  [list [list $centre_west $spine $centre_east [expr {$spine + $end_band}]]]
+
+# OUTPUT REGISTERS
 guide west_out {^u_spill/u_west_out/} \
   [list [list [$core xMin] $spine [expr {[$tiles(0) xMin] + $end_reach}] [expr {$spine + $end_band}]]]
 guide east_out {^u_spill/u_east_out/} \
