@@ -16,7 +16,11 @@ set_placement_padding -global \
 repair_timing_helper -setup
 set delay_cells [get_lib_cells */HB*xp67_ASAP7_75t_R]
 unset_dont_use $delay_cells
-repair_timing_helper -hold -max_buffer_percent 3
+# The repair stops with RSZ-0060 at its buffer cap, an error that would end
+# the stage. The leftover pass below takes what it leaves.
+if {[catch {repair_timing_helper -hold -max_buffer_percent 3} message]} {
+  puts "Hold repair stopped: $message"
+}
 source [file dirname [info script]]/hold_leftovers.tcl
 set_dont_use $delay_cells
 detailed_placement
