@@ -43,11 +43,17 @@ link_reset  link reset alone in mid-traffic, packets held in the output FIFO
 idle        tiles halted awaiting the host, clocks running, outputs quiet
 =========== ==================================================================
 
-Results on the RTL (commit 622a2a9): all twelve runs pass under ``signoff``,
-the workload gives 128 slice operations per cycle, and the mutant draw is
-caught in full (30 of 30, and 20 of 20 in control logic). Coverage, gate-level
-simulation, the four-state simulation and the scan shift simulation have not
-been run.
+Results on the RTL at 12 state entries (commit fdba2b5): all twelve runs
+pass under ``signoff``, and the workload gives 128 slice operations per cycle.
+The cluster's mutant draw is caught in full (30 of 30, and 20 of 20 in control
+logic). The tile's bench runs six of the tests (workload, arith, spills,
+banks, control, bist), because the workload alone is all additions and let
+compare and lookahead mutants survive (24 of 30). Coverage from all runs is
+99.2% of lines and 98.6% of branches at the cluster, with no exclusion, and
+100% of both at the tile. Not reached are the configuration engine's discard
+of a bank read that the core domain drops while it is outstanding, and the
+``default`` arms of the two link flush state machines, which only a state
+code outside their four could reach.
 
 Known weaknesses
 ----------------
@@ -76,5 +82,5 @@ Known weaknesses
 - A STATUS_READ behind a BANK_READ that waits for a busy bank, followed by a
   second STATUS_READ, stops decoding until the bank read completes. The host
   rules of the interface note avoid it; no run tests the case.
-- The total of the twelve runs is about 37 s on a loaded machine, close to
-  the 40 s budget.
+- The total of the twelve runs is about 10.5 s of simulation at 12 entries
+  (16.4 s at 16 entries on the same machine), within the 40 s budget.

@@ -25,7 +25,11 @@ spa_cluster_views_inputs := $(tile_view_odb) $(tile_view_spef) constraints/spa_t
   flow/spa_cluster/tile_views.tcl flow/common/orfs_env.tcl
 spa_cluster_views_output := $(spa_cluster_views)/spa_tile_fast.lib
 
-$(eval $(call flow_stage,spa_cluster,views,,synth floorplan place cts route final))
+# The views stage invalidates nothing by itself. Synthesis and the floorplan
+# follow the abstract, which keeps its outline and pins from placement to the
+# routed tile, and the clock tree and later stages follow the timing models.
+# Placement keeps the models that it was run with.
+$(eval $(call flow_stage,spa_cluster,views,,))
 spa_cluster-views: spa_tile-$(TILE_VIEW_STAGE)
 spa_cluster-synth: spa_cluster-views
 
@@ -49,8 +53,7 @@ spa_cluster_synth_inputs := $(SPA_CLUSTER_RTL) \
   constraints/spa_cluster.func.sdc \
   flow/spa_cluster/rtl.mk flow/spa_cluster/config.mk \
   flow/common/synth_keep_gates.tcl \
-  $(spa_cluster_views)/spa_tile.lef $(spa_cluster_views)/spa_tile_slow.lib \
-  $(spa_cluster_views)/spa_tile_fast.lib
+  $(spa_cluster_views)/spa_tile.lef
 spa_cluster_floorplan_inputs := flow/spa_cluster/floorplan.tcl flow/spa_cluster/pins.tcl \
   flow/spa_cluster/guides.tcl flow/spa_cluster/macros.tcl flow/spa_cluster/pdn.tcl \
   flow/common/scan_replace.tcl scripts/spa_cluster_floorplan.py scripts/place_macros.py \
@@ -59,7 +62,9 @@ spa_cluster_place_inputs := flow/spa_cluster/place.tcl flow/common/place_repair.
   flow/common/scan_stitch.tcl
 spa_cluster_cts_inputs := flow/common/pre_cts.tcl flow/common/post_cts.tcl \
   flow/spa_cluster/pre_cts.tcl flow/spa_cluster/post_cts.tcl flow/common/hold_leftovers.tcl \
-  constraints/spa_cluster.func.sdc constraints/spa_cluster.shift.sdc
+  constraints/spa_cluster.func.sdc constraints/spa_cluster.shift.sdc \
+  $(spa_cluster_views)/spa_tile_slow.lib $(spa_cluster_views)/spa_tile_fast.lib \
+  $(spa_cluster_views)/spa_tile_typical.lib
 spa_cluster_route_inputs :=
 spa_cluster_final_inputs := flow/spa_cluster/final_report.tcl
 

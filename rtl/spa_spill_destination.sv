@@ -1,25 +1,29 @@
-// Destination register of the spill network with its 11-source select.
+// Destination register of the spill network with its priority select.
 module spa_spill_destination #(
+  parameter int SOURCES = 8,
+  parameter bit CONFIG = 1'b0,                      // the last source is the configuration engine
   parameter int TAG_WIDTH = 6
 ) (
-  input  logic                       clk,
-  input  logic                       rst_n,
-  input  logic                       scan_en,
-  input  logic [10:0]                request,       // one-hot decoded at the sources
-  input  logic [10:0][TAG_WIDTH-1:0] source_tag,
-  input  logic [10:0][63:0]          source_data,
-  input  logic                       out_ready,     // neighbour ready for the edge outputs, else 1
-  output logic                       valid,
-  output logic [TAG_WIDTH-1:0]       tag,
-  output logic [63:0]                data,
-  output logic                       collision,     // registered pulses
-  output logic                       drop,
-  output logic                       config_taken
+  input  logic                            clk,
+  input  logic                            rst_n,
+  input  logic                            scan_en,
+  input  logic [SOURCES-1:0]              request,       // one-hot decoded at the sources
+  input  logic [SOURCES-1:0][TAG_WIDTH-1:0] source_tag,
+  input  logic [SOURCES-1:0][63:0]        source_data,
+  input  logic                            out_ready,     // neighbour ready for the edge outputs, else 1
+  output logic                            valid,
+  output logic [TAG_WIDTH-1:0]            tag,
+  output logic [63:0]                     data,
+  output logic                            collision,     // registered pulses
+  output logic                            drop,
+  output logic                            config_taken
 );
 
-  // Source 10 is the configuration engine. It only wins a cycle with no other
-  // request, and its request is masked in the cycle after it was taken
-  // because the engine lowers it only once it has seen config_taken.
+  // The configuration engine only wins a cycle with no other request, and its
+  // request is masked in the cycle after it was taken because the engine
+  // lowers it only once it has seen config_taken.
+
+  localparam int PLAIN = SOURCES - (CONFIG ? 1 : 0);
 
   logic                 valid_q;
   logic [TAG_WIDTH-1:0] tag_q;
@@ -28,30 +32,35 @@ module spa_spill_destination #(
   logic                 drop_q;
   logic                 taken_q;
 
-  logic [10:0]          live;
-  logic [10:0]          grant;
-  logic [10:0]          lower;
+  logic [SOURCES-1:0]   live;
+  logic [SOURCES-1:0]   grant;
+  logic [SOURCES-1:0]   lower;
   logic                 any_request;
   logic [TAG_WIDTH-1:0] tag_next;
   logic [63:0]          data_next;
   logic                 hold_clk;
 
-  assign live = {request[10] & ~taken_q, request[9:0]};
+  if (CONFIG) begin : with_config
+    assign live = {request[SOURCES-1] & ~taken_q, request[SOURCES-2:0]};
+  end else begin : plain
+    assign live = request;
+  end
+
   assign any_request = |live;
 
   // PRIORITY, LOWEST SOURCE WINS
   assign lower[0] = 1'b0;
-  for (genvar i = 1; i < 11; i++) begin : prefix
+  for (genvar i = 1; i < SOURCES; i++) begin : prefix
     assign lower[i] = |live[i-1:0];
   end
 
   assign grant = live & ~lower;
 
   // AND-OR SELECT
-  logic [TAG_WIDTH-1:0] tag_term [11];
-  logic [63:0]          data_term [11];
+  logic [TAG_WIDTH-1:0] tag_term [SOURCES];
+  logic [63:0]          data_term [SOURCES];
 
-  for (genvar i = 0; i < 11; i++) begin : term
+  for (genvar i = 0; i < SOURCES; i++) begin : term
     assign tag_term[i] = source_tag[i] & {TAG_WIDTH{grant[i]}};
     assign data_term[i] = source_data[i] & {64{grant[i]}};
   end
@@ -59,7 +68,7 @@ module spa_spill_destination #(
   always_comb begin
     tag_next = '0;
     data_next = '0;
-    for (int i = 0; i < 11; i++) begin
+    for (int i = 0; i < SOURCES; i++) begin
       tag_next = tag_next | tag_term[i];
       data_next = data_next | data_term[i];
     end
@@ -81,9 +90,9 @@ module spa_spill_destination #(
       taken_q <= 1'b0;
     end else begin
       valid_q <= any_request & out_ready;
-      collision_q <= |(live[9:0] & lower[9:0]);
+      collision_q <= |(live[PLAIN-1:0] & lower[PLAIN-1:0]);
       drop_q <= any_request & ~out_ready;
-      taken_q <= grant[10];
+      taken_q <= CONFIG & grant[SOURCES-1];
     end
   end
 

@@ -65,10 +65,12 @@ module spa_spill_network (
   logic [7:0]        west_request;
   logic [7:0]        host_request;
 
-  logic [10:0][5:0]  tile_source_tag;
-  logic [10:0][63:0] source_data;
-  logic [10:0][8:0]  edge_source_tag;
-  logic [10:0][13:0] host_source_tag;
+  logic [7:0][5:0]   tile_source_tag;
+  logic [7:0][63:0]  source_data;
+  logic [7:0][8:0]   edge_source_tag;
+  logic [7:0][13:0]  host_source_tag;
+  logic [2:0][5:0]   far_source_tag;    // east, west, configuration engine
+  logic [2:0][63:0]  far_source_data;
 
   logic [7:0]        tile_collision;
   logic [7:0]        tile_taken;
@@ -120,15 +122,12 @@ module spa_spill_network (
     assign source_data[s] = tile_out_data[s];
   end
 
-  assign tile_source_tag[8] = east_in_tag[5:0];
-  assign tile_source_tag[9] = west_in_tag[5:0];
-  assign tile_source_tag[10] = cfg_tag;
-  assign source_data[8] = east_in_data;
-  assign source_data[9] = west_in_data;
-  assign source_data[10] = cfg_data;
-
-  assign edge_source_tag[10:8] = '0;
-  assign host_source_tag[10:8] = '0;
+  assign far_source_tag[0] = east_in_tag[5:0];
+  assign far_source_tag[1] = west_in_tag[5:0];
+  assign far_source_tag[2] = cfg_tag;
+  assign far_source_data[0] = east_in_data;
+  assign far_source_data[1] = west_in_data;
+  assign far_source_data[2] = cfg_data;
 
   // TILE DESTINATIONS
   // Each tile has two registers. The destination register beside the tile
@@ -140,8 +139,8 @@ module spa_spill_network (
   // targets the tile either, so the lowest source still wins.
   /* verilator lint_off PINCONNECTEMPTY */
   for (genvar t = 0; t < 8; t++) begin : destination
-    logic [10:0]      near_request;
-    logic [10:0]      far_request;
+    logic [7:0]       near_request;
+    logic [2:0]       far_request;
     logic             near_valid;
     logic [5:0]       near_tag;
     logic [63:0]      near_data;
@@ -155,13 +154,12 @@ module spa_spill_network (
       assign near_request[s] = tile_request[s][t];
     end
 
-    assign near_request[10:8] = 3'b000;
-    assign far_request[7:0] = 8'h00;
-    assign far_request[8] = east_live & (east_in_tag[8:6] == 3'(t));
-    assign far_request[9] = west_live & (west_in_tag[8:6] == 3'(t));
-    assign far_request[10] = cfg_valid & (cfg_tile == 3'(t)) & ~(|near_request[7:0]);
+    assign far_request[0] = east_live & (east_in_tag[8:6] == 3'(t));
+    assign far_request[1] = west_live & (west_in_tag[8:6] == 3'(t));
+    assign far_request[2] = cfg_valid & (cfg_tile == 3'(t)) & ~(|near_request);
 
     spa_spill_destination #(
+      .SOURCES   (8),
       .TAG_WIDTH (6)
     ) u_register (
       .clk          (clk),
@@ -180,14 +178,16 @@ module spa_spill_network (
     );
 
     spa_spill_destination #(
+      .SOURCES   (3),
+      .CONFIG    (1'b1),
       .TAG_WIDTH (6)
     ) u_neighbour (
       .clk          (clk),
       .rst_n        (rst_n),
       .scan_en      (scan_en),
       .request      (far_request),
-      .source_tag   (tile_source_tag),
-      .source_data  (source_data),
+      .source_tag   (far_source_tag),
+      .source_data  (far_source_data),
       .out_ready    (1'b1),
       .valid        (far_valid),
       .tag          (far_tag),
@@ -207,12 +207,13 @@ module spa_spill_network (
 
   // EDGE OUTPUTS
   spa_spill_destination #(
+    .SOURCES   (8),
     .TAG_WIDTH (9)
   ) u_east_out (
     .clk          (clk),
     .rst_n        (rst_n),
     .scan_en      (scan_en),
-    .request      ({3'b000, east_request}),
+    .request      (east_request),
     .source_tag   (edge_source_tag),
     .source_data  (source_data),
     .out_ready    (east_out_ready),
@@ -225,12 +226,13 @@ module spa_spill_network (
   );
 
   spa_spill_destination #(
+    .SOURCES   (8),
     .TAG_WIDTH (9)
   ) u_west_out (
     .clk          (clk),
     .rst_n        (rst_n),
     .scan_en      (scan_en),
-    .request      ({3'b000, west_request}),
+    .request      (west_request),
     .source_tag   (edge_source_tag),
     .source_data  (source_data),
     .out_ready    (west_out_ready),
@@ -246,12 +248,13 @@ module spa_spill_network (
   // The source tile number rides in the top three tag bits, so the select
   // encodes the winner with the same AND-OR.
   spa_spill_destination #(
+    .SOURCES   (8),
     .TAG_WIDTH (14)
   ) u_host (
     .clk          (clk),
     .rst_n        (rst_n),
     .scan_en      (scan_en),
-    .request      ({3'b000, host_request}),
+    .request      (host_request),
     .source_tag   (host_source_tag),
     .source_data  (source_data),
     .out_ready    (1'b1),
