@@ -11,6 +11,7 @@ module spa_spill_destination #(
   input  logic [SOURCES-1:0][TAG_WIDTH-1:0] source_tag,
   input  logic [SOURCES-1:0][63:0]        source_data,
   input  logic                            out_ready,     // neighbour ready for the edge outputs, else 1
+  input  logic                            wake,          // opens the clock gate ahead of the decode, or 0
   output logic                            valid,
   output logic [TAG_WIDTH-1:0]            tag,
   output logic [63:0]                     data,
@@ -77,7 +78,7 @@ module spa_spill_destination #(
   // REGISTER
   spa_clock_gate u_gate (
     .clk         (clk),
-    .enable      (any_request | valid_q | collision_q | drop_q | taken_q | ~rst_n),
+    .enable      (wake | any_request | valid_q | collision_q | drop_q | taken_q | ~rst_n),
     .test_enable (scan_en),
     .gated_clk   (hold_clk)
   );

@@ -169,6 +169,7 @@ module spa_spill_network (
       .source_tag   (tile_source_tag),
       .source_data  (source_data),
       .out_ready    (1'b1),
+      .wake         (1'b0),
       .valid        (near_valid),
       .tag          (near_tag),
       .data         (near_data),
@@ -177,6 +178,9 @@ module spa_spill_network (
       .config_taken ()
     );
 
+    // The neighbour register's clock gate opens on any neighbour valid, ahead
+    // of the tag decode, because the pins are half the row away and the gate
+    // wants its enable earlier than the register wants its data.
     spa_spill_destination #(
       .SOURCES   (3),
       .CONFIG    (1'b1),
@@ -189,6 +193,7 @@ module spa_spill_network (
       .source_tag   (far_source_tag),
       .source_data  (far_source_data),
       .out_ready    (1'b1),
+      .wake         (east_in_valid | west_in_valid),
       .valid        (far_valid),
       .tag          (far_tag),
       .data         (far_data),
@@ -217,6 +222,7 @@ module spa_spill_network (
     .source_tag   (edge_source_tag),
     .source_data  (source_data),
     .out_ready    (east_out_ready),
+    .wake         (1'b0),
     .valid        (east_out_valid),
     .tag          (east_out_tag),
     .data         (east_out_data),
@@ -236,6 +242,7 @@ module spa_spill_network (
     .source_tag   (edge_source_tag),
     .source_data  (source_data),
     .out_ready    (west_out_ready),
+    .wake         (1'b0),
     .valid        (west_out_valid),
     .tag          (west_out_tag),
     .data         (west_out_data),
@@ -258,6 +265,7 @@ module spa_spill_network (
     .source_tag   (host_source_tag),
     .source_data  (source_data),
     .out_ready    (1'b1),
+    .wake         (1'b0),
     .valid        (host_valid),
     .tag          (host_word_tag),
     .data         (host_data),
