@@ -103,6 +103,52 @@ marked "open" has not yet shown the fix.
      - Measured first: -330 ps at the first top placement, -237 ps at the second and -361 ps after its clock tree, at the clock gate of the register above the farthest tile. The neighbour inputs now go to a neighbour register for each tile at the spine centre, merged into ``spill_in`` after the registers, with the same latencies and collision outcomes
      - bench ``spills`` and ``neighbour`` (latencies and collisions); top timing from the pins to the neighbour registers and from those to ``spill_in`` in the runs after the change
 
+The neighbour registers (the fix of R-5) change the spill network, so they
+were reviewed the same way, by a reviewer who had only the requirements, the
+plan and the change. The function was compared with the single-register
+network over 200,000 random cycles, with resets in mid-traffic, and matched
+in every output and cycle. The cases below were shown on the placed top.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S-1
+     - From the neighbour register at the centre to tile 0's ``spill_in`` is about 400 um. The pin is reached at 405 ps with the flow's mean wire, 345 ps on M4 and 288 ps on M6, against the 350 ps budget, and the tile has about 50 ps of slack behind it
+     - high
+     - Global routing assigns layers by resistance, so that the long spine nets take M6 and M7
+     - top timing after routing (open)
+   * - S-2
+     - Every neighbour register takes both pins, so one pin is always half the die away from its clock gate, whose clock arrives ahead of the registers
+     - high
+     - The gate opens on any neighbour valid, ahead of the tag decode. Smaller gates nearer the flops, or ungated data flops, are the next steps if routing leaves a miss
+     - top timing after the clock tree (open)
+   * - S-3
+     - The top's flops grew to about 6,150 on ``core_clk``, too many for six chains of 1,000
+     - medium
+     - Seven ``core_clk`` chains (40 to 46) and one ``link_clk`` chain (47), as the stitch script already makes them
+     - scan shift simulation on the final netlist
+   * - S-4
+     - The top's timing report still named the old neighbour paths
+     - low
+     - Report the pins to the neighbour registers, their gates, and the neighbour registers to ``spill_in``
+     - top timing report (open)
+   * - S-5
+     - Halted, an ENTRY_WRITE to a tile that a running neighbour spills into every step never finds a free cycle, and later packets wait behind it
+     - low
+     - Host rule: an ENTRY_WRITE to a tile goes only while its neighbours send no spills to it, as when they are halted too
+     - interface note, host rules; no bench run
+   * - S-6
+     - The bench has no run in which a tile and both neighbours meet at one tile, nor an ENTRY_WRITE against neighbour traffic into the same tile
+     - low
+     - Listed as known weaknesses of the bench
+     - verification note
+
 Not taken as proposed:
 
 - DR-7. Freezing every pipeline stage on non-step cycles was rejected. Halts

@@ -21,8 +21,8 @@ Connections
   clock arrival at the port registers. The neighbour inputs are not
   registered at the pin.
 - The link ports have 640 ps of the 1.6 ns cycle on the chip side.
-- ``scan_in`` and ``scan_out`` are 48 chains. Chains 46 and 47 are on
-  ``link_clk``, the rest on ``core_clk``.
+- ``scan_in`` and ``scan_out`` are 48 chains. Chain 47 is on ``link_clk``,
+  the rest on ``core_clk``.
 - Supply comes from VDD and VSS bumps on a 50 um pitch, offset by 25 um,
   landing on M9 over 16 um pads. M8 and M9 carry power only, and signals use
   M1 to M7.

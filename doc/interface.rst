@@ -58,8 +58,8 @@ and ready are both high. Neighbour spills have no flow control: a spill is
 sent in one cycle with ``valid`` high.
 
 Scan chains are numbered by their ``scan_in`` bit. Chains ``5t`` to ``5t+4``
-run through tile ``t`` (tiles 0 to 7, so chains 0 to 39), chains 40 to 45 hold
-the top's ``core_clk`` flops and chains 46 and 47 its ``link_clk`` flops. No
+run through tile ``t`` (tiles 0 to 7, so chains 0 to 39), chains 40 to 46 hold
+the top's ``core_clk`` flops and chain 47 its ``link_clk`` flops. No
 chain mixes the two clocks. A chain holds at most 1,000 flops. Chains are
 stitched after synthesis, and in the RTL every ``scan_out`` bit is 0.
 
@@ -408,13 +408,15 @@ never wait behind an access. An access is decoded and then waits, if it has
 to, in the configuration engine's single holding slot, while decoding goes
 on. INSTR_WRITE, SET_LENGTH and BIST_START wait until the sequencer is
 halted. ENTRY_WRITE waits for a cycle in which no tile or neighbour targets
-that tile, and BANK_WRITE and BANK_READ for a cycle in
-which no tile requests that bank. Once halted every access completes within a
-few cycles. A second access that arrives while the slot is taken stops
+that tile, and BANK_WRITE and BANK_READ for a cycle in which no tile requests
+that bank. Once halted, with no neighbour spill coming in, every access
+completes within a few cycles. A second access that arrives while the slot is taken stops
 decoding until the slot is free, which could hold a HALT behind it. The host
 rule is therefore: while a schedule runs, send an access only when the status
 register shows ``access_pending`` at 0. Halted, accesses may follow each other
-freely.
+freely. An ENTRY_WRITE to a tile also waits for every neighbour spill into
+that tile, so the host sends it only while the neighbours send none, as when
+they are halted too.
 
 Responses (BANK_DATA, STATUS) enter the output FIFO in order of their packets,
 in cycles without a vector, and wait while the FIFO is full. A BANK_READ keeps

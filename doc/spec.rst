@@ -162,8 +162,8 @@ Scan and BIST
 -------------
 
 Full scan uses ``SDFHx1``, swapped in after floorplan and stitched by
-placement. Each tile has five chains. The top has six ``core_clk`` chains and
-two ``link_clk`` chains, and passes the forty tile chains through, for 48 in
+placement. Each tile has five chains. The top has seven ``core_clk`` chains and
+one ``link_clk`` chain, and passes the forty tile chains through, for 48 in
 all. Clock gates are ``ICGx1`` with ``SE`` on ``scan_en``. BIST is a March C-
 on all 20 macros at once, started by a configuration packet.
 

@@ -82,5 +82,7 @@ Known weaknesses
 - A STATUS_READ behind a BANK_READ that waits for a busy bank, followed by a
   second STATUS_READ, stops decoding until the bank read completes. The host
   rules of the interface note avoid it; no run tests the case.
+- No run has a tile and both neighbours meet at one tile in one cycle, and
+  no run has an ENTRY_WRITE against neighbour traffic into the same tile.
 - The total of the twelve runs is about 10.5 s of simulation at 12 entries
   (16.4 s at 16 entries on the same machine), within the 40 s budget.

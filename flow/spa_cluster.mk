@@ -3,7 +3,7 @@ spa_cluster_last_stage := final
 
 include flow/spa_cluster/rtl.mk
 
-spa_cluster_settings := STATE_ENTRIES TILE_VIEW_STAGE
+spa_cluster_settings := STATE_ENTRIES
 spa_cluster_orfs = $(call orfs,spa_cluster,$(1))
 spa_cluster_results := $(call results,spa_cluster)
 spa_cluster_objects := $(BUILD)/spa_cluster/objects/asap7/spa_cluster/base
