@@ -97,12 +97,16 @@ report_checks -path_delay max -through $west_tile_out -to [cells_matching {u_spi
   -fields {slew cap fanout} -digits 1
 
 # NEIGHBOUR INPUTS
-# Unregistered at the pin, they reach every destination select.
-puts "\nNEIGHBOUR: WEST INPUT PINS TO THE REGISTER OF TILE 7"
-report_checks -path_delay max -from [get_ports spill_west_in_*] -to $east_register \
+# Unregistered at the pin, they reach the neighbour registers at the spine
+# centre, and those reach the tiles' spill_in through the merge.
+set neighbour_registers [cells_matching {u_spill/destination*u_neighbour/*}]
+puts "\nNEIGHBOUR: INPUT PINS TO THE NEIGHBOUR REGISTERS AND THEIR GATES"
+report_checks -path_delay max -from [get_ports {spill_west_in_* spill_east_in_*}] -to $neighbour_registers \
   -fields {slew cap fanout} -digits 1
-puts "\nNEIGHBOUR: EAST INPUT PINS TO THE REGISTER OF TILE 0"
-report_checks -path_delay max -from [get_ports spill_east_in_*] -to $west_register \
-  -fields {slew cap fanout} -digits 1
+puts "\nNEIGHBOUR: NEIGHBOUR REGISTERS TO TILE 0 AND TILE 7"
+report_checks -path_delay max -from $neighbour_registers \
+  -through [pins_matching [cells_matching {column\[0\].u_tile}] {*/spill_in_*}] -fields {slew cap fanout} -digits 1
+report_checks -path_delay max -from $neighbour_registers \
+  -through [pins_matching [cells_matching {column\[7\].u_tile}] {*/spill_in_*}] -fields {slew cap fanout} -digits 1
 
 report_check_types -max_slew -max_capacitance -max_fanout -violators
