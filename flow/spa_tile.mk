@@ -28,7 +28,7 @@ spa_tile_place_inputs := flow/spa_tile/place.mk \
 spa_tile_cts_inputs := flow/spa_tile/cts.mk flow/common/hold_leftovers.tcl \
   flow/common/pre_cts.tcl flow/common/post_cts.tcl \
   constraints/spa_tile.func.sdc constraints/spa_tile.shift.sdc
-spa_tile_route_inputs := flow/spa_tile/route.mk
+spa_tile_route_inputs := flow/spa_tile/route.mk flow/spa_tile/fastroute.tcl
 spa_tile_final_inputs :=
 
 spa_tile_synth_output := $(spa_tile_results)/1_synth.odb
