@@ -95,9 +95,4 @@ export SETUP_SLACK_MARGIN = 0
 # FINAL REPORT
 export PRE_FINAL_REPORT_TCL = $(CLUSTER_DIR)/final_report.tcl
 
-# GLOBAL ROUTE
-# Clock nets take M5 to M7. The spine's spill and state buses cross up to
-# 1,000 um, so the router assigns layers by resistance as well, which puts
-# the nets with the least slack on M6 and M7.
-export MIN_CLK_ROUTING_LAYER = M5
-export ENABLE_RESISTANCE_AWARE = 1
+include $(CLUSTER_DIR)/route.mk

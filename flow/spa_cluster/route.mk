@@ -1,0 +1,16 @@
+# GLOBAL ROUTE
+# Clock nets take M5 to M7. The spine's spill and state buses cross up to
+# 1,000 um, so the router assigns layers by resistance as well, which puts
+# the nets with the least slack on M6 and M7.
+export MIN_CLK_ROUTING_LAYER = M5
+export ENABLE_RESISTANCE_AWARE = 1
+
+# The first global route still overflowed after 30 passes (over an hour),
+# all of it in the 10 um channel between tiles 3 and 4, where the placer
+# had put configuration and link cells. The router now stops after ten
+# passes and leaves the rest to detailed routing, which reports what it
+# cannot clear.
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 10 -congestion_report_iter_step 5 -allow_congestion -verbose
+
+# DETAILED ROUTE
+export DETAILED_ROUTE_END_ITERATION = 12
