@@ -219,15 +219,26 @@ Sizes
 -----
 
 ========================= ============== ==========================================
-Figure                    Plan estimate  Measured (runs/trial-place.rst)
+Figure                    Plan estimate  Measured (run records)
 ========================= ============== ==========================================
 tile cells                26,000         27,767 at 12 entries (31,154 at 16), no buffers or ties
-top cells                 17,000         29,836, no buffers or ties
-tile die                  94 x 63 um     117.7 x 79.1 um
-top die                   846 x 423 um   1034.2 x 517.3 um
+top cells                 17,000         30,405, no buffers or ties
+tile die                  94 x 63 um     110.16 x 74.25 um
+top die                   846 x 423 um   975.0 x 487.6 um
 ========================= ============== ==========================================
 
-The tile outline follows from its synthesized cell area (4,062 um2) at the
-56% final utilization, with room for scan, repair and the tree, in a 3:2
-rectangle. The top follows from the tile: 8 x 117.7 um of tiles and 7 x 10
-um of channels, plus margins, give the width, and half of it the height.
+The tile outline follows from its synthesized cell area (3,565 um2 at 12
+entries) at the 56% final utilization, with room for scan, repair and the
+tree, in a 3:2 rectangle. The top follows from the tile: 8 x 110.16 um of
+tiles and 7 x 10 um of channels, plus margins, give the width, and half of
+it the height.
+
+RTL freeze
+----------
+
+The RTL was frozen at commit 74b47c5, after the neighbour registers and the
+registered BIST flag, once both levels met the placement margin. A later
+change to ``rtl/`` needs a reason from a timing or sign-off report, a
+review case or a failing test, named in its commit. The top's clock-gate
+enables after the clock tree (``runs/first-pass.rst``) are the first such
+reason on record.

@@ -43,10 +43,12 @@ link_reset  link reset alone in mid-traffic, packets held in the output FIFO
 idle        tiles halted awaiting the host, clocks running, outputs quiet
 =========== ==================================================================
 
-Results on the RTL at 12 state entries (commit fdba2b5): all twelve runs
-pass under ``signoff``, and the workload gives 128 slice operations per cycle.
-The cluster's mutant draw is caught in full (30 of 30, and 20 of 20 in control
-logic). The tile's bench runs six of the tests (workload, arith, spills,
+Results on the RTL at 12 state entries, from the CI run of commit bda018d:
+all twelve runs pass under ``signoff``, and the workload gives 128 slice
+operations per cycle. The cluster's mutant draw is caught at 29 of 30, and 20
+of 20 in control logic. The survivor lets one column's ``bist_done`` rise
+early. The cluster's flag is the AND of all nine engines, which start
+together and finish in the same cycle, so no pin shows it. The tile's bench runs six of the tests (workload, arith, spills,
 banks, control, bist), because the workload alone is all additions and let
 compare and lookahead mutants survive (24 of 30). Coverage from all runs is
 99.2% of lines and 98.6% of branches at the cluster, with no exclusion, and

@@ -65,7 +65,7 @@ spa_cluster_cts_inputs := flow/common/pre_cts.tcl flow/common/post_cts.tcl \
   constraints/spa_cluster.func.sdc constraints/spa_cluster.shift.sdc \
   $(spa_cluster_views)/spa_tile_slow.lib $(spa_cluster_views)/spa_tile_fast.lib \
   $(spa_cluster_views)/spa_tile_typical.lib
-spa_cluster_route_inputs := flow/spa_cluster/route.mk
+spa_cluster_route_inputs := flow/spa_cluster/route.mk flow/spa_cluster/fastroute.tcl
 spa_cluster_final_inputs := flow/spa_cluster/final_report.tcl
 
 spa_cluster_synth_output := $(spa_cluster_results)/1_synth.odb

@@ -2,8 +2,10 @@ Runs
 ====
 
 One row per run that decided something. Slack is at SS with 5% OCV and the
-setup uncertainty, ideal clocks, estimated parasitics from placement, in the
-sign-off view (``scan_en`` at 0). Area is standard-cell area. "Commit" is the
+setup uncertainty. Placement rows use ideal clocks and estimated parasitics
+in the sign-off view (``scan_en`` at 0). Rows from the clock tree on are the
+flow's own figures, with propagated clocks, ``scan_en`` left free, and the
+parasitics of their stage. Area is standard-cell area. "Commit" is the
 commit whose files made the run.
 
 .. list-table::
@@ -59,8 +61,60 @@ commit whose files made the run.
      - not run
      - 128,446
      - 4f513fd
+   * - tile-place-3
+     - spa_tile
+     - place
+     - -6.0 core
+     - -0.026
+     - not read
+     - not run
+     - not run
+     - 3,845
+     - 8b9016f
+   * - tile-cts-1
+     - spa_tile
+     - clock tree
+     - +0.13 core (propagated)
+     - 0
+     - +15.0 (margin met)
+     - not run
+     - not run
+     - 4,227 before repair
+     - 23f404b
+   * - tile-route-1
+     - spa_tile
+     - detailed route, stopped in pass 3
+     - +0.02 core at global route
+     - 0
+     - +15.0 at global route
+     - 0
+     - 6,786 after pass 2
+     - not read
+     - 23f404b
+   * - cluster-place-5
+     - spa_cluster
+     - place
+     - -26.1 core, +545.9 link
+     - -0.97
+     - 10.3
+     - not run
+     - not run
+     - 119,740 with macros
+     - 74b47c5
+   * - cluster-cts-1
+     - spa_cluster
+     - clock tree, tile views from its clock tree
+     - -194 core (propagated)
+     - -86.4
+     - -63.7
+     - not run
+     - not run
+     - not read
+     - 74b47c5
 
 Records:
 
 - ``trial-place.rst``: both levels at full size through global placement,
   the sizes tried, and the one path that misses.
+- ``first-pass.rst``: twelve state entries, the neighbour registers, the
+  clock trees and hold repair, and the first routing attempts.

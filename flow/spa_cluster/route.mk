@@ -1,9 +1,9 @@
 # GLOBAL ROUTE
-# Clock nets take M5 to M7. The spine's spill and state buses cross up to
-# 1,000 um, so the router assigns layers by resistance as well, which puts
-# the nets with the least slack on M6 and M7.
-export MIN_CLK_ROUTING_LAYER = M5
+# The spine's spill and state buses cross up to 1,000 um, so the router
+# assigns layers by resistance as well, which puts the nets with the least
+# slack on M6 and M7.
 export ENABLE_RESISTANCE_AWARE = 1
+export PRE_GLOBAL_ROUTE_TCL = $(CLUSTER_DIR)/fastroute.tcl
 
 # The first global route still overflowed after 30 passes (over an hour),
 # all of it in the 10 um channel between tiles 3 and 4, where the placer
