@@ -63,19 +63,6 @@ for {set column 0} {$column < 8} {incr column} {
   set pairs($column) [list [$west xMin] [$east xMax]]
 }
 
-# CHANNELS BETWEEN TILES
-# The 10 um channels carry wires between the south band and the spine. Cells
-# placed in them (configuration and link logic between tiles 3 and 4) left
-# the first global route of the top with 5,921 overflows there, so no cell
-# goes into a channel.
-for {set column 0} {$column < 7} {incr column} {
-  set west_tile $tiles($column)
-  set east_tile $tiles([expr {$column + 1}])
-  set blockage [odb::dbBlockage_create $block [$west_tile xMax] [$west_tile yMin] \
-    [$east_tile xMin] [$west_tile yMax]]
-  puts "Channel blockage $column: [expr {([$east_tile xMin] - [$west_tile xMax]) / double($dbu)}] um wide"
-}
-
 # NEIGHBOUR REGISTERS
 # At the spine centre, above the destination registers of tiles 3 and 4, so
 # that the east and west pins and the farthest tile are each about half the
