@@ -126,6 +126,20 @@ before repair, against -57 ps with the platform's adjustments.
 The top's first global route overflowed for over an hour, all of it in the
 10 um channel between tiles 3 and 4 (x 460 to 520 um, y 120 to 200 um),
 where the placer had put configuration and link cells that join the link at
-the south centre to the spine. The route now stops global routing after ten
-passes and leaves the rest to detailed routing. A placement blockage over
-the channels between tiles is the fix for the next placement.
+the south centre to the spine. With ten passes and the overflow left to the
+detailed router, global routing ended after 627 s with 5,921 overflows::
+
+    Layer   Usage (%)   Max H / Max V / Total Overflow
+    M2      9.87%        5 /  1 /  648
+    M3      5.54%        1 /  7 / 3189
+    M5      3.88%        1 /  7 /  963
+    M7      1.54%        0 /  3 /  633
+
+Two placements tried to clear the channel: placement blockages over the
+channels between tiles, first hard and then soft, and a region of its own
+at the spine centre for the configuration engine. Global placement diverged
+in both (GPL-0305), with the link's region at an overflow of 3.7, so the
+floorplan went back to the guides of the placed run. The link's region
+between the SRAM pairs of columns 3 and 4 holds about 5,400 cells, and
+giving it room away from the channel is the next change. The top was not
+routed in this pass.
