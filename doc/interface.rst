@@ -312,7 +312,7 @@ ALU result, spill and read response on one  The ALU result wins, then the spill,
 state-file entry of one slice in one cycle  response. Each loser is dropped and the tile pulses
                                             ``write_collision``; the top sets the sticky flag
                                             ``write_collision``
-Two sources for one tile, or for the east  The lowest source index wins: tiles 0 to 7 are
+Two sources for one tile, or for the east   The lowest source index wins: tiles 0 to 7 are
 or west output or the host, in one cycle    sources 0 to 7, the east input 8, the west input
                                             9. Losers are dropped and ``spill_collision`` is
                                             set. The configuration engine (source 10) only
