@@ -91,6 +91,16 @@ commit whose files made the run.
      - 6,786 after pass 2
      - not read
      - 23f404b
+   * - tile-route-2
+     - spa_tile
+     - detailed route, pass 1 at the stop
+     - -18.2 core at global route
+     - -0.018
+     - +15.1 at global route
+     - 2 (left to detailed routing)
+     - 21,943 after pass 0
+     - not read
+     - bda018d
    * - cluster-place-5
      - spa_cluster
      - place

@@ -123,6 +123,21 @@ overflow of 2 on M5, and global routing now leaves that to the detailed
 router. The freer layers cost timing: setup at global route read -173 ps
 before repair, against -57 ps with the platform's adjustments.
 
+After repair the second route stood at -18.2 ps (one endpoint, TNS
+-0.018 ns) and hold at +15.1 ps. Its detailed route was hardly better::
+
+    [INFO DRT-0199]   Number of violations = 21943.
+    Viol/Layer   M2    M3    M4
+    eolKeepOut   9603  562   618
+    EOL          1398  175   124
+    Short        919   419   239
+
+So the M2 keep-outs come from pin access in the rows, not from the global
+route's use of M2, and freeing M2 there only cost timing. The next route
+spreads the cells instead (cell padding for detailed placement, and the
+placement density), and goes back to the platform's layer adjustments. The
+second route was still running its first pass when this record was written.
+
 The top's first global route overflowed for over an hour, all of it in the
 10 um channel between tiles 3 and 4 (x 460 to 520 um, y 120 to 200 um),
 where the placer had put configuration and link cells that join the link at
