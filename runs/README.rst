@@ -93,12 +93,12 @@ commit whose files made the run.
      - 23f404b
    * - tile-route-2
      - spa_tile
-     - detailed route, pass 1 at the stop
+     - routed and final database, no GDS
      - -18.2 core at global route
      - -0.018
      - +15.1 at global route
      - 2 (left to detailed routing)
-     - 21,943 after pass 0
+     - 0 after pass 7 (21,943 after pass 0)
      - not read
      - bda018d
    * - cluster-place-5

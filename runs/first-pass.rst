@@ -135,8 +135,21 @@ After repair the second route stood at -18.2 ps (one endpoint, TNS
 So the M2 keep-outs come from pin access in the rows, not from the global
 route's use of M2, and freeing M2 there only cost timing. The next route
 spreads the cells instead (cell padding for detailed placement, and the
-placement density), and goes back to the platform's layer adjustments. The
-second route was still running its first pass when this record was written.
+placement density), and goes back to the platform's layer adjustments.
+
+The second route did converge, later than the record above expected::
+
+    pass      0       1      2     3    4   5   6   7
+    markers   21943   5599   4993  382  54  8   8   0
+
+The final stage wrote the database, netlist and SPEF (6_final.*), but no
+GDS: the flow's final stage here stops at its report, and the GDS step was
+not run. ``signoff run`` has not been run on it. Power and IR of this tile
+were measured once with sign-off's power and ir checks from scratch copies
+of the configuration, which set the workload's steady window (these lines
+are not yet in signoff/): standard-cell power 12.30 mW sustained and
+0.214 mW idle (1.74%), static drop 0.228% on VDD and 0.248% on VSS against
+the tile's 0.4%.
 
 The top's first global route overflowed for over an hour, all of it in the
 10 um channel between tiles 3 and 4 (x 460 to 520 um, y 120 to 200 um),

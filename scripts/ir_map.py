@@ -56,12 +56,17 @@ def read_report(run):
         raise MapError(f"{path}: the ir check has no drop figures (status {ir.get('status')})")
     # Both figures are the worst over the nets, and every net has one supply.
     supply_mv = 100 * figures["ir_drop_mv"]["value"] / figures["ir_drop_pct"]["value"]
+    # A run of the ir check alone has no power check to name the workload.
     power = report["checks"].get("power", {})
     total = " ".join(item.get("text", "") for item in power.get("items", []) if item.get("name") == "total")
     run_name = re.search(r"on the run (\S+), mode \S+, corner (\S+)", total)
-    if not run_name:
-        raise MapError(f"{path}: the power check names no run and corner")
-    return drops, supply_mv, f"{run_name.group(1)} at {run_name.group(2)}"
+    workload = f"run {run_name.group(1)} at {run_name.group(2)}" if run_name else "workload not named in the report"
+    feeds = {}
+    for note in ir.get("notes", []):
+        if note.startswith("static, with ideal supplies: "):
+            for part in note.split(": ", 1)[1].split("; "):
+                feeds[part.split()[0]] = part
+    return drops, supply_mv, workload, feeds
 
 
 def read_voltages(path):
@@ -221,7 +226,7 @@ class Picture:
         view.save_image(path, width, int(width * box.height() / box.width()))
 
 
-def draw(args, net, judged, outline, blocks, sources, supply_mv, run_name, path):
+def draw(args, net, judged, outline, blocks, sources, feed, supply_mv, run_name, path):
     names, xs, ys, volts = read_voltages(os.path.join(args.run, "ir", f"{net}.voltage.csv"))
     rail_mv = supply_mv if numpy.median(volts) * 1e3 > supply_mv / 2 else 0.0
     drop_mv = numpy.abs(volts * 1e3 - rail_mv)
@@ -303,15 +308,15 @@ def draw(args, net, judged, outline, blocks, sources, supply_mv, run_name, path)
     notes = ["black square: worst instance"]
     if sources.get(net):
         notes.append(f"grey dots: {len(sources[net])} {net} source points")
-    else:
-        notes.append(f"fed over the {net} pins")
+    if feed:
+        notes.append(f"fed: {feed}")
     for index, note in enumerate(notes):
         picture.text(text_layer, note, legend_x, y0 + swatch * (len(COLOURS) + 1.4 + 0.8 * index), swatch * 0.4)
 
     # TITLE
     worst_pct = drop_mv[worst] * percent
     title = [
-        f"{args.level} {net} static IR drop, {supply_mv / 1e3:.3f} V supply, run {run_name}",
+        f"{args.level} {net} static IR drop, {supply_mv / 1e3:.3f} V supply, {run_name}",
         f"worst {drop_mv[worst]:.2f} mV ({worst_pct:.3f}%) at {names[worst]}, "
         f"{worst_pct * args.power_scale:.3f}% at {args.power_scale:g} times the power",
     ]
@@ -369,17 +374,17 @@ def main():
     lines = []
     failed = False
     try:
-        drops, supply_mv, run_name = read_report(args.run)
+        drops, supply_mv, run_name, feeds = read_report(args.run)
         outline, blocks = read_def(os.path.join(args.run, "layout", "final.def"), read_lef_sizes(args.lef))
         sources = read_sources(args.sources) if args.sources else {}
         cell = max(outline[2] - outline[0], outline[3] - outline[1]) / CELLS_ACROSS
         lines.append(f"IR maps of {args.level}: sign-off's static drop of each instance (ir/NET.voltage.csv in "
-                     f"{args.run}, run {run_name}), worst per {cell:.2f} um cell")
+                     f"{args.run}, {run_name}), worst per {cell:.2f} um cell")
         lines.append(f"supply {supply_mv / 1e3:.3f} V; drops scale by {args.power_scale:g} to the required power")
         results = []
         for net, judged in sorted(drops.items()):
             path = os.path.join(args.out, f"ir_{net}.png")
-            result = draw(args, net, judged, outline, blocks, sources, supply_mv, run_name, path)
+            result = draw(args, net, judged, outline, blocks, sources, feeds.get(net), supply_mv, run_name, path)
             results.append(result)
             lines.append(f"{net}: {result['rows']} rows, worst {result['mv']:.3f} mV ({result['pct']:.4f}%) at "
                          f"{result['instance']} ({result['x']:.2f}, {result['y']:.2f}); sign-off {judged['pct']:.4f}% "

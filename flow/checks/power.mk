@@ -94,7 +94,7 @@ ir_bad = $(KLAYOUT_PYTHON) scripts/ir_map.py --run $(1) --level spa_tile --out $
 spa_cluster-idle-power-bad:
 	if $(call idle_bad,$(idle_case)/cluster_idle,$(call power_checks,spa_cluster)/bad_idle_power.rpt); then \
 	  echo "idle power check passed a bad input"; exit 1; fi
-	grep -q "tile_idle/report.json: the power comes from the run test=workload, not test=idle" \
+	grep -q "tile_idle/report.json: the power comes from the run +test=workload, not test=idle" \
 	  $(call power_checks,spa_cluster)/bad_idle_power.rpt
 	if $(call idle_bad,$(idle_case)/absent,$(call power_checks,spa_cluster)/bad_idle_power.rpt); then \
 	  echo "idle power check passed a missing input"; exit 1; fi
