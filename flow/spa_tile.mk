@@ -36,7 +36,7 @@ spa_tile_floorplan_output := $(spa_tile_results)/2_floorplan.odb
 spa_tile_place_output := $(spa_tile_results)/3_place.odb
 spa_tile_cts_output := $(spa_tile_results)/4_cts.odb
 spa_tile_route_output := $(spa_tile_results)/5_route.odb
-spa_tile_final_output := $(spa_tile_results)/6_final.odb
+spa_tile_final_output := $(spa_tile_results)/6_final.gds
 
 # STAGES
 .PHONY: spa_tile-synth-run
@@ -71,6 +71,7 @@ spa_tile-route-run:
 .PHONY: spa_tile-final-run
 spa_tile-final-run:
 	$(call spa_tile_orfs,do-finish)
+	$(call spa_tile_orfs,do-gds)
 
 # CHECKS
 # CI holds the placed tile to its constraints in both modes, its placement,

@@ -3,6 +3,18 @@ include = ["signoff/spa_cluster.limits.toml", "signoff/spa_cluster.power_sources
 design = "designs/spa_cluster.json"
 patience = 8
 
+# Power is read over the workload's steady window, which the bench prints.
+# The idle check swaps in the idle run and its window (-D power_run=...).
+[vars]
+power_run = "+test=workload"
+power_from = "steady_start_ns"
+power_to = "steady_end_ns"
+
+[power]
+workload = "$power_run"
+from_ns = "$power_from"
+to_ns = "$power_to"
+
 [files]
 synth = "build/spa_cluster/results/asap7/spa_cluster/base/1_2_yosys.v"
 odb = "build/spa_cluster/results/asap7/spa_cluster/base/6_final.odb"

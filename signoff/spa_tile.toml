@@ -2,6 +2,18 @@ include = "signoff/spa_tile.limits.toml"
 design = "designs/spa_tile.json"
 patience = 4
 
+# Power is read over the workload's steady window, which the bench prints.
+# The idle check swaps in the idle run and its window (-D power_run=...).
+[vars]
+power_run = "+test=workload"
+power_from = "steady_start_ns"
+power_to = "steady_end_ns"
+
+[power]
+workload = "$power_run"
+from_ns = "$power_from"
+to_ns = "$power_to"
+
 [files]
 synth = "build/spa_tile/results/asap7/spa_tile/base/1_2_yosys.v"
 odb = "build/spa_tile/results/asap7/spa_tile/base/6_final.odb"
@@ -72,3 +84,10 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and stitched after floorplan; the RTL ties scan_out to 0"
+
+# Reserved bits of the instruction word: bit 29 of each slice field and bit
+# 31 of the tile field.
+[[allow]]
+what = "unread_input"
+names = ["instr_word[29]", "instr_word[59]", "instr_word[89]", "instr_word[119]", "instr_word[149]", "instr_word[179]", "instr_word[209]", "instr_word[239]", "instr_word[271]", "instr_word[301]", "instr_word[331]", "instr_word[361]", "instr_word[391]", "instr_word[421]", "instr_word[451]", "instr_word[481]", "instr_word[511]"]
+reason = "reserved instruction bits, written as 0 by the compiler and ignored by the tile"
