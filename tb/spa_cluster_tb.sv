@@ -354,7 +354,10 @@ module spa_cluster_tb;
     if (check_link_out_quiet && link_out_valid) begin
       fail($sformatf("link_out_valid high during link reset, link cycle %0d", link_cycle));
     end
-    if (link_out_valid && out_ready_next) begin
+    // The host's link logic is reset with the cluster's, so it takes no beat
+    // while link_rst_n is low. Before the first link_clk edge of a reset, the
+    // output register still holds its power-up value.
+    if (link_rst_n && link_out_valid && out_ready_next) begin
       take_beat(link_out_data);
       if (full_rate_remaining > 0) begin
         full_rate_remaining--;
