@@ -25,6 +25,8 @@ orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   $(2)
 
 results = $(BUILD)/$(1)/results/asap7/$(1)/base
+# The final database of a level: the tile's comes from its ECO variant.
+final_results = $(BUILD)/$(1)/results/asap7/$(1)/$(if $(filter spa_tile,$(1)),eco,base)
 
 # CONTENT STAMPS
 # A stage runs when the digest of its inputs differs from the one stored with

@@ -11,14 +11,16 @@ spa_cluster_views := $(BUILD)/spa_cluster/views
 
 # TILE VIEWS
 # The tile's abstract and timing models come from its database at
-# TILE_VIEW_STAGE, by default the routed tile with its extracted parasitics.
+# TILE_VIEW_STAGE, by default the routed tile after its ECO, with its
+# extracted parasitics.
 # CI takes them from the placed tile (TILE_VIEW_STAGE=place), which gives the
 # same outline and pins, with ideal clocks and no routing obstructions.
 # Views from before the tile's clock tree leave out its clock tree path.
-TILE_VIEW_STAGE ?= final
-tile_view_odb = $(spa_tile_$(TILE_VIEW_STAGE)_output)
+TILE_VIEW_STAGE ?= eco
+tile_view_results = $(if $(filter eco,$(TILE_VIEW_STAGE)),$(call final_results,spa_tile),$(call results,spa_tile))
+tile_view_odb = $(if $(filter final eco,$(TILE_VIEW_STAGE)),$(tile_view_results)/6_final.odb,$(spa_tile_$(TILE_VIEW_STAGE)_output))
 tile_view_ideal = $(if $(filter floorplan place,$(TILE_VIEW_STAGE)),1,0)
-tile_view_spef = $(if $(filter final,$(TILE_VIEW_STAGE)),$(call results,spa_tile)/6_final.spef)
+tile_view_spef = $(if $(filter final eco,$(TILE_VIEW_STAGE)),$(tile_view_results)/6_final.spef)
 spa_tile_objects_dir := $(BUILD)/spa_tile/objects/asap7/spa_tile/base
 
 spa_cluster_views_inputs := $(tile_view_odb) $(tile_view_spef) constraints/spa_tile.func.sdc \
@@ -61,7 +63,8 @@ spa_cluster_floorplan_inputs := flow/spa_cluster/floorplan.tcl flow/spa_cluster/
 spa_cluster_place_inputs := flow/spa_cluster/place.tcl flow/common/place_repair.tcl \
   flow/common/scan_stitch.tcl
 spa_cluster_cts_inputs := flow/common/pre_cts.tcl flow/common/post_cts.tcl \
-  flow/spa_cluster/pre_cts.tcl flow/spa_cluster/post_cts.tcl flow/common/hold_leftovers.tcl \
+  flow/spa_cluster/pre_cts.tcl flow/spa_cluster/post_cts.tcl flow/spa_cluster/tile_clock.tcl \
+  flow/common/hold_leftovers.tcl \
   constraints/spa_cluster.func.sdc constraints/spa_cluster.shift.sdc \
   $(spa_cluster_views)/spa_tile_slow.lib $(spa_cluster_views)/spa_tile_fast.lib \
   $(spa_cluster_views)/spa_tile_typical.lib
@@ -73,7 +76,7 @@ spa_cluster_floorplan_output := $(spa_cluster_results)/2_floorplan.odb
 spa_cluster_place_output := $(spa_cluster_results)/3_place.odb
 spa_cluster_cts_output := $(spa_cluster_results)/4_cts.odb
 spa_cluster_route_output := $(spa_cluster_results)/5_route.odb
-spa_cluster_final_output := $(spa_cluster_results)/6_final.odb
+spa_cluster_final_output := $(spa_cluster_results)/6_final.gds
 
 # STAGES
 .PHONY: spa_cluster-synth-run
@@ -114,6 +117,7 @@ spa_cluster-route-run:
 .PHONY: spa_cluster-final-run
 spa_cluster-final-run:
 	$(call spa_cluster_orfs,do-finish)
+	$(call spa_cluster_orfs,do-gds)
 
 # CHECKS
 .PHONY: spa_cluster-ci
@@ -146,3 +150,39 @@ spa_cluster-images: spa_cluster-place
 	IMAGE_DIR=$(BUILD)/spa_cluster/images \
 	QT_QPA_PLATFORM=offscreen \
 	  $(OPENROAD) -no_init -exit -gui flow/spa_cluster/images.tcl
+
+# HAND-OFF VIEWS
+# What chip integration receives: the routed cluster's GDS, abstract, timing
+# models at each corner, netlist, parasitics and constraints.
+spa_cluster_handoff := $(BUILD)/spa_cluster/handoff
+handoff_libs_slow = $$WC_NLDM_LIB_FILES $(spa_cluster_views)/spa_tile_slow.lib
+handoff_libs_typical = $$TC_NLDM_LIB_FILES $(spa_cluster_views)/spa_tile_typical.lib
+handoff_libs_fast = $$BC_NLDM_LIB_FILES $(spa_cluster_views)/spa_tile_fast.lib
+handoff_srams = $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram7_256x256.lib \
+  $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram_256x64.lib
+
+.PHONY: spa_cluster-handoff
+spa_cluster-handoff: spa_cluster-final
+	$(call spa_cluster_orfs,vars)
+	mkdir -p $(spa_cluster_handoff)
+	cp $(spa_cluster_results)/6_final.gds $(spa_cluster_handoff)/spa_cluster.gds
+	cp $(spa_cluster_results)/6_final.v $(spa_cluster_handoff)/spa_cluster.v
+	cp $(spa_cluster_results)/6_final.spef $(spa_cluster_handoff)/spa_cluster.spef
+	cp constraints/spa_cluster.func.sdc constraints/spa_cluster.shift.sdc $(spa_cluster_handoff)/
+	grep -v '^set_driving_cell' constraints/spa_cluster.func.sdc > $(spa_cluster_handoff)/spa_cluster.model.sdc
+	source $(spa_cluster_objects)/vars.sh && for corner in slow typical fast; do \
+	  case $$corner in \
+	    slow) libs="$(handoff_libs_slow)" ;; \
+	    typical) libs="$(handoff_libs_typical)" ;; \
+	    fast) libs="$(handoff_libs_fast)" ;; \
+	  esac; \
+	  env VARS_TCL=$(spa_cluster_objects)/vars.tcl HANDOFF_CORNER=$$corner \
+	    HANDOFF_LIBS="$$libs $(handoff_srams)" \
+	    HANDOFF_ODB=$(spa_cluster_results)/6_final.odb HANDOFF_SPEF=$(spa_cluster_results)/6_final.spef \
+	    HANDOFF_SDC=$(spa_cluster_handoff)/spa_cluster.model.sdc \
+	    HANDOFF_LIB=$(spa_cluster_handoff)/spa_cluster_$$corner.lib \
+	    $$([ $$corner = slow ] && echo HANDOFF_LEF=$(spa_cluster_handoff)/spa_cluster.lef) \
+	    $(OPENROAD) -no_init -exit -threads $(NUM_CORES) \
+	      -log $(spa_cluster_handoff)/spa_cluster_$$corner.log flow/spa_cluster/handoff_views.tcl; \
+	done
+	ls -l $(spa_cluster_handoff)

@@ -1,6 +1,6 @@
 DESIGNS += spa_tile
 CI_DESIGNS += spa_tile
-spa_tile_last_stage := final
+spa_tile_last_stage := eco
 
 include flow/spa_tile/rtl.mk
 
@@ -14,6 +14,7 @@ SPA_TILE_SYNTH_DONT_USE := $(DONT_USE_CELLS) *_ASAP7_75t_SL
 spa_tile_settings := STATE_ENTRIES SPA_TILE_SYNTH_DONT_USE
 spa_tile_orfs = $(call orfs,spa_tile,STATE_ENTRIES=$(STATE_ENTRIES) $(1))
 spa_tile_results := $(call results,spa_tile)
+spa_tile_eco_results := $(BUILD)/spa_tile/results/asap7/spa_tile/eco
 
 # STAGE INPUTS
 spa_tile_synth_inputs := $(SPA_TILE_RTL) \
@@ -30,6 +31,7 @@ spa_tile_cts_inputs := flow/spa_tile/cts.mk flow/common/hold_leftovers.tcl \
   constraints/spa_tile.func.sdc constraints/spa_tile.shift.sdc
 spa_tile_route_inputs := flow/spa_tile/route.mk flow/spa_tile/fastroute.tcl
 spa_tile_final_inputs :=
+spa_tile_eco_inputs := flow/common/eco.tcl flow/spa_tile/eco.mk
 
 spa_tile_synth_output := $(spa_tile_results)/1_synth.odb
 spa_tile_floorplan_output := $(spa_tile_results)/2_floorplan.odb
@@ -37,6 +39,7 @@ spa_tile_place_output := $(spa_tile_results)/3_place.odb
 spa_tile_cts_output := $(spa_tile_results)/4_cts.odb
 spa_tile_route_output := $(spa_tile_results)/5_route.odb
 spa_tile_final_output := $(spa_tile_results)/6_final.gds
+spa_tile_eco_output := $(spa_tile_eco_results)/6_final.gds
 
 # STAGES
 .PHONY: spa_tile-synth-run
@@ -72,6 +75,26 @@ spa_tile-route-run:
 spa_tile-final-run:
 	$(call spa_tile_orfs,do-finish)
 	$(call spa_tile_orfs,do-gds)
+
+# The last misses of the routed tile are repaired by ECO in a variant of its
+# own, so that the routed database stays as the flow left it.
+include flow/spa_tile/eco.mk
+$(eval $(call flow_stage,spa_tile,eco,final,))
+
+.PHONY: spa_tile-eco-run
+spa_tile-eco-run:
+	$(call spa_tile_orfs,FLOW_VARIANT=eco vars)
+	mkdir -p $(spa_tile_eco_results) $(BUILD)/spa_tile/logs/asap7/spa_tile/eco \
+	  $(BUILD)/spa_tile/reports/asap7/spa_tile/eco
+	cp $(spa_tile_results)/6_final.odb $(spa_tile_eco_results)/eco_input.odb
+	cp $(spa_tile_results)/6_final.sdc $(spa_tile_eco_results)/eco_input.sdc
+	cp $(spa_tile_results)/5_route.sdc $(spa_tile_eco_results)/5_route.sdc
+	VARS_TCL=$(BUILD)/spa_tile/objects/asap7/spa_tile/eco/vars.tcl \
+	ECO_MAX_SLEW_PS=$(ECO_MAX_SLEW_PS) ECO_SLEW_MARGIN=$(ECO_SLEW_MARGIN) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) \
+	  $(OPENROAD) -no_init -exit -threads $(NUM_CORES) \
+	    -log $(BUILD)/spa_tile/logs/asap7/spa_tile/eco/eco.log flow/common/eco.tcl
+	$(call spa_tile_orfs,FLOW_VARIANT=eco do-6_final.sdc do-6_report)
+	$(call spa_tile_orfs,FLOW_VARIANT=eco do-gds)
 
 # CHECKS
 # CI holds the placed tile to its constraints in both modes, its placement,

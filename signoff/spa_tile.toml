@@ -16,8 +16,8 @@ to_ns = "$power_to"
 
 [files]
 synth = "build/spa_tile/results/asap7/spa_tile/base/1_2_yosys.v"
-odb = "build/spa_tile/results/asap7/spa_tile/base/6_final.odb"
-gds = "build/spa_tile/results/asap7/spa_tile/base/6_final.gds"
+odb = "build/spa_tile/results/asap7/spa_tile/eco/6_final.odb"
+gds = "build/spa_tile/results/asap7/spa_tile/eco/6_final.gds"
 
 [[mode]]
 name = "func"

@@ -10,12 +10,12 @@ SLVT_MAX_PCT := 25
 METRICS_DIR ?= $(BUILD)
 METRICS_LEVELS ?= spa_tile spa_cluster
 
-METRICS_TILE_ODB ?= $(call results,spa_tile)/6_final.odb
-METRICS_TILE_NETLIST ?= $(call results,spa_tile)/6_final.v
-METRICS_TILE_SPEF ?= $(call results,spa_tile)/6_final.spef
-METRICS_CLUSTER_ODB ?= $(call results,spa_cluster)/6_final.odb
-METRICS_CLUSTER_NETLIST ?= $(call results,spa_cluster)/6_final.v
-METRICS_CLUSTER_SPEF ?= $(call results,spa_cluster)/6_final.spef
+METRICS_TILE_ODB ?= $(call final_results,spa_tile)/6_final.odb
+METRICS_TILE_NETLIST ?= $(call final_results,spa_tile)/6_final.v
+METRICS_TILE_SPEF ?= $(call final_results,spa_tile)/6_final.spef
+METRICS_CLUSTER_ODB ?= $(call final_results,spa_cluster)/6_final.odb
+METRICS_CLUSTER_NETLIST ?= $(call final_results,spa_cluster)/6_final.v
+METRICS_CLUSTER_SPEF ?= $(call final_results,spa_cluster)/6_final.spef
 METRICS_TILE_VIEWS ?= $(BUILD)/spa_cluster/views
 
 metrics_checks = $(METRICS_DIR)/$(1)/checks

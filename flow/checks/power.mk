@@ -12,7 +12,7 @@ SRAM_LEFS := $(FLOW_HOME)/platforms/asap7/lef/fakeram7_256x256.lef \
 
 power_checks = $(POWER_CHECKS_HOME)/$(1)/checks
 power_config = $(POWER_CONFIGS)/$(1).toml
-power_inputs = $(call results,$(1))/6_final.odb $(call power_config,$(1)) designs/$(1).json \
+power_inputs = $(call final_results,$(1))/6_final.odb $(call power_config,$(1)) designs/$(1).json \
   $(wildcard rtl/*.sv tb/*.sv)
 
 # SIGN-OFF POWER RUNS

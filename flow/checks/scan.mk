@@ -6,8 +6,8 @@
 # hold core_clk flops and chain 47 link_clk flops.
 SCAN_SIMULATOR ?= verilator
 SCAN_CHAIN_LIMIT := 1000
-SPA_TILE_SCAN_NETLIST ?= $(call results,spa_tile)/6_final.v
-SPA_CLUSTER_SCAN_NETLIST ?= $(call results,spa_cluster)/6_final.v
+SPA_TILE_SCAN_NETLIST ?= $(call final_results,spa_tile)/6_final.v
+SPA_CLUSTER_SCAN_NETLIST ?= $(call final_results,spa_cluster)/6_final.v
 
 scan_sim = $(PYTHON) scripts/scan_sim.py --simulator $(SCAN_SIMULATOR) --jobs 3 \
   --max-length $(SCAN_CHAIN_LIMIT)

@@ -64,4 +64,5 @@ foreach entry $::sram_clocks {
   puts "SRAM clock: $name on [$best getName], [expr {$best_distance / 1000.0}] um from its driver"
 }
 
+source [file dirname [info script]]/tile_clock.tcl
 source [file dirname [info script]]/../common/post_cts.tcl

@@ -12,5 +12,11 @@ export PRE_GLOBAL_ROUTE_TCL = $(CLUSTER_DIR)/fastroute.tcl
 # cannot clear.
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 10 -congestion_report_iter_step 5 -allow_congestion -verbose
 
+# The top's setup misses come from its clock gates, which see their clock
+# 100 to 200 ps ahead of their registers, and repair at global route does
+# not reach them. It is skipped until the clock structure is changed, so that
+# the top gets its layout and its sign-off verdict.
+export SKIP_INCREMENTAL_REPAIR = 1
+
 # DETAILED ROUTE
 export DETAILED_ROUTE_END_ITERATION = 12

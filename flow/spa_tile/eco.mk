@@ -1,0 +1,5 @@
+# ECO
+# Slew limit and margin (percent of the limit), and the setup margin in ps.
+ECO_MAX_SLEW_PS ?= 320
+ECO_SLEW_MARGIN ?= 5
+ECO_SETUP_MARGIN ?= 10
