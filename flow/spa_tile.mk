@@ -31,7 +31,7 @@ spa_tile_cts_inputs := flow/spa_tile/cts.mk flow/common/hold_leftovers.tcl \
   constraints/spa_tile.func.sdc constraints/spa_tile.shift.sdc
 spa_tile_route_inputs := flow/spa_tile/route.mk flow/spa_tile/fastroute.tcl
 spa_tile_final_inputs :=
-spa_tile_eco_inputs := flow/common/eco.tcl flow/spa_tile/eco.mk
+spa_tile_eco_inputs := flow/common/eco.tcl flow/spa_tile/eco.mk scripts/eco_apply.py
 
 spa_tile_synth_output := $(spa_tile_results)/1_synth.odb
 spa_tile_floorplan_output := $(spa_tile_results)/2_floorplan.odb
@@ -90,9 +90,12 @@ spa_tile-eco-run:
 	cp $(spa_tile_results)/6_final.sdc $(spa_tile_eco_results)/eco_input.sdc
 	cp $(spa_tile_results)/5_route.sdc $(spa_tile_eco_results)/5_route.sdc
 	VARS_TCL=$(BUILD)/spa_tile/objects/asap7/spa_tile/eco/vars.tcl \
-	ECO_MAX_SLEW_PS=$(ECO_MAX_SLEW_PS) ECO_SLEW_MARGIN=$(ECO_SLEW_MARGIN) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) \
+	ECO_MAX_SLEW_PS=$(ECO_MAX_SLEW_PS) ECO_SLEW_MARGIN=$(ECO_SLEW_MARGIN) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
 	  $(OPENROAD) -no_init -exit -threads $(NUM_CORES) \
 	    -log $(BUILD)/spa_tile/logs/asap7/spa_tile/eco/eco.log flow/common/eco.tcl
+	$(OPENROAD) -python -exit scripts/eco_apply.py --odb $(spa_tile_eco_results)/eco_input.odb \
+	  --swaps $(spa_tile_eco_results)/eco_swaps.txt --output $(spa_tile_eco_results)/6_1_fill.odb
+	cp $(spa_tile_eco_results)/eco_input.sdc $(spa_tile_eco_results)/6_1_fill.sdc
 	$(call spa_tile_orfs,FLOW_VARIANT=eco do-6_final.sdc do-6_report)
 	$(call spa_tile_orfs,FLOW_VARIANT=eco do-gds)
 

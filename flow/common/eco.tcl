@@ -81,10 +81,44 @@ foreach pin [get_pins -hierarchical *] {
 }
 puts "ECO: $swapped drivers of slow slews swapped to SLVT"
 
+# HOLD
+# A swap that leaves a hold check under the margin is taken back. The first
+# ECO sped up core_rst_n into spill_out_valid, which then missed hold at FF
+# by 4 ps.
+set reverted 0
+for {set round 0} {$round < 3} {incr round} {
+  set undone 0
+  foreach end [find_timing_paths -path_delay min -slack_max $::env(ECO_HOLD_MARGIN) \
+                 -group_path_count 1000 -endpoint_path_count 1] {
+    foreach pin [[$end path] pins] {
+      if {[$pin is_top_level_port]} continue
+      set inst [sta::sta_to_db_inst [$pin instance]]
+      set old [dict get $before [$inst getName]]
+      if {$old != [[$inst getMaster] getName]} {
+        $inst swapMaster [[ord::get_db] findMaster $old]
+        incr undone
+      }
+    }
+  }
+  incr reverted $undone
+  if {!$undone} break
+}
+puts "ECO: $reverted swaps taken back for hold"
+
 puts "ECO: after"
 report_worst_slack -max
 report_worst_slack -min
 report_check_types -max_slew -violators
 
-orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
-file copy -force $::env(RESULTS_DIR)/eco_input.sdc $::env(RESULTS_DIR)/6_1_fill.sdc
+# SWAP LIST
+# The global router drops the wires of every net on a swapped cell, so this
+# session's database is not kept. The swaps are written out and applied to
+# the routed database by scripts/eco_apply.py, which keeps every wire.
+set swaps [open $::env(RESULTS_DIR)/eco_swaps.txt w]
+foreach inst [$block getInsts] {
+  set old [dict get $before [$inst getName]]
+  if {$old != [[$inst getMaster] getName]} {
+    puts $swaps "[$inst getName] $old [[$inst getMaster] getName]"
+  }
+}
+close $swaps

@@ -5,3 +5,16 @@
 # spacing rule one net at a time and started its passes again each time.
 set_routing_layers -clock $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+
+# CLOCK SPACING
+# Global routing took the tree's double spacing off one clock net at a time
+# (GRT-0273) and started its passes again after each, about ten minutes a
+# net. The rule is taken off every clock net here.
+set spaced 0
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net getNonDefaultRule] != "NULL"} {
+    $net setNonDefaultRule NULL
+    incr spaced
+  }
+}
+puts "Clock spacing rule taken off $spaced nets"

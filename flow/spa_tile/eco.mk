@@ -1,5 +1,6 @@
 # ECO
-# Slew limit and margin (percent of the limit), and the setup margin in ps.
+# Slew limit and margin (percent of the limit), setup and hold margins in ps.
 ECO_MAX_SLEW_PS ?= 320
 ECO_SLEW_MARGIN ?= 5
 ECO_SETUP_MARGIN ?= 10
+ECO_HOLD_MARGIN ?= 5
