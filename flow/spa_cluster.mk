@@ -2,6 +2,7 @@ DESIGNS += spa_cluster
 spa_cluster_last_stage := final
 
 include flow/spa_cluster/rtl.mk
+include flow/spa_cluster/place.mk
 
 spa_cluster_settings := STATE_ENTRIES
 spa_cluster_orfs = $(call orfs,spa_cluster,$(1))
@@ -60,7 +61,7 @@ spa_cluster_floorplan_inputs := flow/spa_cluster/floorplan.tcl flow/spa_cluster/
   flow/spa_cluster/guides.tcl flow/spa_cluster/macros.tcl flow/spa_cluster/pdn.tcl \
   flow/common/scan_replace.tcl scripts/spa_cluster_floorplan.py scripts/place_macros.py \
   scripts/place_pins_cluster.py scripts/bumps.py
-spa_cluster_place_inputs := flow/spa_cluster/place.tcl flow/common/place_repair.tcl \
+spa_cluster_place_inputs := flow/spa_cluster/place.mk flow/spa_cluster/place.tcl flow/common/place_repair.tcl \
   flow/common/scan_stitch.tcl
 spa_cluster_cts_inputs := flow/common/pre_cts.tcl flow/common/post_cts.tcl \
   flow/spa_cluster/pre_cts.tcl flow/spa_cluster/post_cts.tcl flow/spa_cluster/tile_clock.tcl \
@@ -104,7 +105,7 @@ spa_cluster-floorplan-run:
 
 .PHONY: spa_cluster-place-run
 spa_cluster-place-run:
-	$(call spa_cluster_orfs,do-place)
+	$(call spa_cluster_orfs,DETAIL_PLACEMENT_ARGS='$(SPA_CLUSTER_DETAIL_PLACEMENT_ARGS)' do-place)
 
 .PHONY: spa_cluster-cts-run
 spa_cluster-cts-run:

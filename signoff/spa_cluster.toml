@@ -14,6 +14,10 @@ power_to = "steady_end_ns"
 workload = "$power_run"
 from_ns = "$power_from"
 to_ns = "$power_to"
+# The plan counts 5 mW for each 256x256 SRAM and 2 mW for each 256x64 SRAM.
+# Their Liberty already gives about 2.3 mW and 2.1 mW in the workload, so only
+# the 256x256 macros get an added figure (scripts/sram_power.py).
+macro_mw.fakeram7_256x256 = 2.72
 
 [files]
 synth = "build/spa_cluster/results/asap7/spa_cluster/base/1_2_yosys.v"

@@ -3,11 +3,11 @@
 # the spine, and no cell belongs in them. The first top global route
 # overflowed 5,921 times in the channel between tiles 3 and 4, where the
 # placer had left state arbiter and host spill cells. Blockages placed before
-# global placement made it diverge (GPL-0305), so the channels are cleared
-# here instead: each cell found in one moves to the nearer mouth. The
-# blockages left over the channels are soft, since repair still puts
-# repeaters on the wires that cross a channel, and a hard blockage left 27
-# of them that the detailed placer could not move 37 um (DPL-0036).
+# global placement made it diverge (GPL-0305), a soft blockage after it let
+# the detailed placer put 300 cells back (15,809 overflows), and a hard one
+# failed the placement check on the taps and row ends under it. So the rows
+# in each channel are taken out here, with their taps and row ends, and
+# every cell that global placement left there moves to the nearer mouth.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set mouth_gap [expr {round(2.0 * $dbu)}]
@@ -21,7 +21,14 @@ set tiles [lsort -command {apply {{a b} {expr {[$a xMin] - [$b xMin]}}}} $tiles]
 if {[llength $tiles] != 8} {
   error "place: found [llength $tiles] tiles, not 8"
 }
+
+proc inside {box x_min y_min x_max y_max} {
+  expr {[$box xMax] > $x_min && [$box xMin] < $x_max && [$box yMax] > $y_min && [$box yMin] < $y_max}
+}
+
 set moved 0
+set removed_rows 0
+set removed_cells 0
 for {set column 0} {$column < 7} {incr column} {
   set west [lindex $tiles $column]
   set east [lindex $tiles [expr {$column + 1}]]
@@ -29,12 +36,22 @@ for {set column 0} {$column < 7} {incr column} {
   set x_max [$east xMin]
   set y_min [$west yMin]
   set y_max [$west yMax]
+  foreach row [$block getRows] {
+    if {[inside [$row getBBox] $x_min $y_min $x_max $y_max]} {
+      odb::dbRow_destroy $row
+      incr removed_rows
+    }
+  }
   foreach inst [$block getInsts] {
-    if {[[$inst getMaster] isBlock] || [$inst isFixed]} continue
-    lassign [$inst getLocation] x y
+    if {[[$inst getMaster] isBlock]} continue
     set box [$inst getBBox]
-    if {[$box xMax] <= $x_min || [$box xMin] >= $x_max} continue
-    if {[$box yMax] <= $y_min || [$box yMin] >= $y_max} continue
+    if {![inside $box $x_min $y_min $x_max $y_max]} continue
+    if {[$inst isFixed]} {
+      odb::dbInst_destroy $inst
+      incr removed_cells
+      continue
+    }
+    lassign [$inst getLocation] x y
     if {$y - $y_min < $y_max - $y} {
       $inst setLocation $x [expr {$y_min - $mouth_gap - [$box getDY]}]
     } else {
@@ -42,10 +59,8 @@ for {set column 0} {$column < 7} {incr column} {
     }
     incr moved
   }
-  set blockage [odb::dbBlockage_create $block $x_min $y_min $x_max $y_max]
-  $blockage setSoft
 }
-puts "Channels between tiles: $moved cells moved to the mouths, 7 soft blockages"
+puts "Channels between tiles: $removed_rows rows and $removed_cells taps and row ends taken out, $moved cells moved to the mouths"
 
 # SCAN CHAINS
 source [file dirname [info script]]/../common/scan_stitch.tcl

@@ -1,0 +1,16 @@
+name,figure,value
+spa_tile,bench_slice_ops_per_cycle,128
+spa_tile,bench_steady_end_ns,4776.25
+spa_tile,bench_steady_start_ns,3496.25
+spa_tile,cell_area_um2,4265.51
+spa_tile,core_area_um2,7785.72
+spa_tile,die_area_um2,8179.38
+spa_tile,excepted_endpoints,0
+spa_tile,exceptions,2
+spa_tile,hold_slack_ns,0.012686
+spa_tile,period_ns,1.25
+spa_tile,power_mw,12.3102
+spa_tile,setup_slack_ns,0.003871
+spa_tile,synth_cells,30401
+spa_tile,timed_endpoints,10252
+spa_tile,wire_length_um,232562
