@@ -121,6 +121,66 @@ commit whose files made the run.
      - not run
      - not read
      - 74b47c5
+   * - tile-eco-1
+     - spa_tile
+     - ECO on the routed tile, GDS, sign-off
+     - +3.9 core (sign-off)
+     - 0
+     - +12.7 (sign-off)
+     - 0
+     - 0 (sign-off drc)
+     - 4,266
+     - 826a7b2
+   * - cluster-place-6
+     - spa_cluster
+     - place, channel cells moved, soft blockages
+     - -25.9 core (flow)
+     - -3.38
+     - not read
+     - not run
+     - not run
+     - not read
+     - 99ed141
+   * - cluster-cts-2
+     - spa_cluster
+     - clock tree with the tile trunk
+     - -167 core (propagated)
+     - -83.4
+     - -63.4
+     - not run
+     - not run
+     - not read
+     - 99ed141
+   * - cluster-route-2
+     - spa_cluster
+     - global route, stopped at GRT-0116
+     - not read
+     - not read
+     - not read
+     - 15,809
+     - not run
+     - not read
+     - cfd90d5
+   * - cluster-place-7
+     - spa_cluster
+     - place, channel rows taken out
+     - -35.6 core (flow)
+     - -4.61
+     - not read
+     - not run
+     - not run
+     - not read
+     - 826a7b2
+   * - cluster-cts-3
+     - spa_cluster
+     - clock tree with the tile trunk
+     - -204 core (propagated)
+     - -130.1
+     - -83.1
+     - not run
+     - not run
+     - not read
+     - 826a7b2
 
 Records:
 
@@ -128,3 +188,5 @@ Records:
   the sizes tried, and the one path that misses.
 - ``first-pass.rst``: twelve state entries, the neighbour registers, the
   clock trees and hold repair, and the first routing attempts.
+- ``first-signoff.rst``: the tile's first verdict, its ECO and sign-off, and
+  the top's channels, tile clock trunk and route.

@@ -68,3 +68,64 @@ Every other group passed on the ECO database: lvs, drc, routing, grid, ir,
 power, equiv, clocks, crossings, bench, gatesim, coverage and mutants. The
 one failure left was ``record``, which asks for a recorded run, so the run
 was repeated with ``--record``.
+
+Tile checks of the project's own
+--------------------------------
+
+On the ECO database: every chain shifts (five chains of 473 to 476 flops,
+2,377 scan flops), 99.87% of the flops are behind a clock gate, SLVT is
+5.57% of the cells, and the core is 55.19% used against the 56% plan. The
+idle run draws 0.216 mW of standard-cell power against 12.31 mW in the
+workload (1.75%). The IR maps of both rails agree with sign-off's worst
+points (0.228% on VDD, 0.248% on VSS, against the tile's 0.4%).
+
+Top placement and its channels
+------------------------------
+
+The first top route overflowed in the 10 um channel between tiles 3 and 4,
+where global placement leaves state arbiter, link and host spill cells. Three
+ways of clearing the channels after global placement were tried:
+
+========================== ======================================== ================
+Channel treatment          Result                                   Run
+========================== ======================================== ================
+cells moved, hard          27 repeaters from repair stranded in the (not kept)
+blockage                   channels (DPL-0036)
+cells moved, soft          300 cells put back in the channel;       cluster-place-6,
+blockage                   global route overflow 15,809             cluster-route-2
+cells moved, hard          placement check failed on the taps and   (not kept)
+blockage, 60 um reach      row ends under the blockage
+cells moved, rows, taps    placed; global route overflow 4,604      cluster-place-7,
+and row ends taken out                                              cluster-route-3
+========================== ======================================== ================
+
+The overflow that is left lies at the north mouth of the channel between
+tiles 3 and 4 and over the tiles' top corners beside it (x 470 to 500 um, y
+180 to 210 um), mostly as vertical overflow in cells of no vertical
+capacity, on nets of the state arbiter. The channel's rows were taken out
+after the power grid was built, so its followpin rails and their vias up to
+M5 stay there. Cutting the rows at the floorplan, ahead of the grid, is the
+next change.
+
+Tile clock trunk
+----------------
+
+Balanced against the tiles' own insertion, the tree builder had clocked the
+tile pins late and then delayed every top register by about 400 ps to match,
+which left about 1 ns of insertion. The tiles' clock pins are now taken off
+the tree and driven by a trunk of their own (``flow/spa_cluster/tile_clock.tcl``):
+a root buffer beside the port, chains west and east along the south band and
+a leg up each SRAM pair's inner channel, balanced with delay buffers until
+each tile's registers (pin arrival plus the middle of its model's clock tree
+path, 333 ps) meet the top's mean register arrival::
+
+    Tile clock round 0: register mean 753.3 ps, tile insertion 333.1 ps, tile pins 236.7 to 459.2 ps, latest 38.9 ps late
+    Tile clock round 2: register mean 793.4 ps, tile insertion 333.1 ps, tile pins 450.9 to 472.5 ps, latest 12.3 ps late
+
+The top's own tree still has about 750 ps of insertion, because the tree
+builder balances the gated branches with about 110 delay buffers, and its
+clock gates still see their clock 100 to 200 ps ahead of their registers.
+After the tree and its repair, setup read -204 ps (TNS -130 ns) and hold
+-83 ps, at the neighbour registers' gate enables and data and at scan
+inputs that the capped hold repair did not reach. Global-route repair is
+skipped at the top for this pass, since it cannot reach those paths.

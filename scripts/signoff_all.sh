@@ -32,7 +32,7 @@ verdict() {
   grep -q '^SIGNOFF PASS' "$log"
 }
 
-step spa_tile_build make spa_tile-final
+step spa_tile_build make spa_tile-eco
 step spa_cluster_build make spa_cluster-final
 step spa_tile_signoff verdict build/signoff_all/spa_tile.out \
   signoff/spa_tile.toml --out build/signoff/spa_tile
