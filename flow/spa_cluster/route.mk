@@ -18,5 +18,13 @@ export GLOBAL_ROUTE_ARGS = -congestion_iterations 10 -congestion_report_iter_ste
 # the top gets its layout and its sign-off verdict.
 export SKIP_INCREMENTAL_REPAIR = 1
 
+# The kit has no antenna rules. With overflow left to detailed routing, the
+# antenna pass after global routing dropped its routes, and the parasitics
+# estimate that follows stopped the stage (EST-0005).
+export SKIP_ANTENNA_REPAIR = 1
+
 # DETAILED ROUTE
-export DETAILED_ROUTE_END_ITERATION = 12
+# Six passes bound the first routed top, which is run for its layout and
+# sign-off verdict while the overflow at the channel between tiles 3 and 4
+# stands. The router reports what it leaves.
+export DETAILED_ROUTE_END_ITERATION = 6
