@@ -129,3 +129,31 @@ After the tree and its repair, setup read -204 ps (TNS -130 ns) and hold
 -83 ps, at the neighbour registers' gate enables and data and at scan
 inputs that the capped hold repair did not reach. Global-route repair is
 skipped at the top for this pass, since it cannot reach those paths.
+
+Top route
+---------
+
+Global routing of the top ran into three stops in the flow before it
+reached the detailed router:
+
+- GRT-0273: the router took the tree's double spacing off one clock net at
+  a time and started its passes again each time, about ten minutes a net.
+  The spacing rule is now taken off every clock net before global routing.
+- GRT-0116: the flow's closing incremental routes run without
+  ``-allow_congestion`` and stopped the stage on the overflow that the first
+  route was allowed to leave. With repair and power recovery off they have
+  nothing to route, so they are skipped.
+- EST-0005: the antenna pass after global routing dropped the routes when
+  overflow was left, and the parasitics estimate after it stopped the stage.
+  The kit has no antenna rules, so the pass is off at the top.
+
+The first route that reached detailed routing had 4,604 overflows, all at
+the north mouth of the channel between tiles 3 and 4::
+
+    Layer   Usage (%)   Max H / Max V / Total Overflow
+    M2      9.82%        6 /  1 / 1334
+    M3      5.56%        2 /  7 /  901
+    M4      9.13%        8 /  1 /  940
+    M5      4.07%        1 /  5 /  421
+    M6     10.09%        5 /  1 /  591
+    M7      1.40%        1 /  4 /  417
