@@ -181,6 +181,16 @@ commit whose files made the run.
      - not run
      - not read
      - 826a7b2
+   * - cluster-route-3
+     - spa_cluster
+     - global route, two detailed passes by hand (stopped)
+     - not read
+     - not read
+     - not read
+     - 4,604
+     - 73,501 after pass 0
+     - not read
+     - 1777577
 
 Records:
 

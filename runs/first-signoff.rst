@@ -157,3 +157,17 @@ the north mouth of the channel between tiles 3 and 4::
     M5      4.07%        1 /  5 /  421
     M6     10.09%        5 /  1 /  591
     M7      1.40%        1 /  4 /  417
+
+The detailed route of that database was run by hand with its passes cut to
+two (``DETAILED_ROUTE_END_ITERATION=1``), to reach a routed top within the
+session. Its first pass took 38 minutes and 24 GB, and ended with 73,501
+markers on every layer from M2 to M7 (where they lie was not read)::
+
+    Viol/Layer      M2     M3     M4     M5     M6     M7
+    Short         6408   3668   3000   1660   2306    697
+    eolKeepOut   12326   4340   6637   4646   2872   1302
+    Metal Spacing 1228   2162    928    338    238    219
+
+That is over three times the tile's first pass (21,943) for about 1.7 times
+its nets. Where the markers lie has to be read before a longer detailed
+route of the top is started.
