@@ -183,7 +183,7 @@ commit whose files made the run.
      - 826a7b2
    * - cluster-route-3
      - spa_cluster
-     - global route, two detailed passes by hand (stopped)
+     - global route, two detailed passes by hand, the second stopped at 60%
      - not read
      - not read
      - not read

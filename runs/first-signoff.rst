@@ -169,5 +169,7 @@ markers on every layer from M2 to M7 (where they lie was not read)::
     Metal Spacing 1228   2162    928    338    238    219
 
 That is over three times the tile's first pass (21,943) for about 1.7 times
-its nets. Where the markers lie has to be read before a longer detailed
-route of the top is started.
+its nets. The second pass was at 60% with 54,003 markers after 26 minutes
+when it was stopped at the end of the session, so the top has no routed
+database and no GDS yet. Where the markers lie has to be read before a
+longer detailed route of the top is started.
