@@ -58,7 +58,8 @@ spa_cluster_synth_inputs := $(SPA_CLUSTER_RTL) \
   flow/common/synth_keep_gates.tcl \
   $(spa_cluster_views)/spa_tile.lef
 spa_cluster_floorplan_inputs := flow/spa_cluster/floorplan.tcl flow/spa_cluster/pins.tcl \
-  flow/spa_cluster/guides.tcl flow/spa_cluster/macros.tcl flow/spa_cluster/pdn.tcl \
+  flow/spa_cluster/guides.tcl flow/spa_cluster/macros.tcl flow/spa_cluster/channels.tcl \
+  flow/spa_cluster/pdn.tcl \
   flow/common/scan_replace.tcl scripts/spa_cluster_floorplan.py scripts/place_macros.py \
   scripts/place_pins_cluster.py scripts/bumps.py
 spa_cluster_place_inputs := flow/spa_cluster/place.mk flow/spa_cluster/place.tcl flow/common/place_repair.tcl \
@@ -105,7 +106,8 @@ spa_cluster-floorplan-run:
 
 .PHONY: spa_cluster-place-run
 spa_cluster-place-run:
-	$(call spa_cluster_orfs,DETAIL_PLACEMENT_ARGS='$(SPA_CLUSTER_DETAIL_PLACEMENT_ARGS)' do-place)
+	$(call spa_cluster_orfs,DETAIL_PLACEMENT_ARGS='$(SPA_CLUSTER_DETAIL_PLACEMENT_ARGS)' \
+	  GPL_KEEP_OVERFLOW=$(SPA_CLUSTER_GPL_KEEP_OVERFLOW) do-place)
 
 .PHONY: spa_cluster-cts-run
 spa_cluster-cts-run:

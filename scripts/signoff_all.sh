@@ -21,6 +21,7 @@ step() {
     failures+=("$name")
     echo "signoff: step $name FAILED, last lines of build/signoff_all/$name.log:"
     tail -n 15 "build/signoff_all/$name.log"
+    return 1
   fi
 }
 
@@ -32,12 +33,17 @@ verdict() {
   grep -q '^SIGNOFF PASS' "$log"
 }
 
+# The tile's verdict runs beside the top's build and verdict, since neither
+# reads the other's results.
 step spa_tile_build make spa_tile-eco
-step spa_cluster_build make spa_cluster-final
 step spa_tile_signoff verdict build/signoff_all/spa_tile.out \
-  signoff/spa_tile.toml --out build/signoff/spa_tile
+  signoff/spa_tile.toml --out build/signoff/spa_tile &
+tile_signoff=$!
+step spa_cluster_build make spa_cluster-final
 step spa_cluster_signoff verdict build/signoff_all/spa_cluster.out \
   signoff/spa_cluster.toml --out build/signoff/spa_cluster
+wait "$tile_signoff" || { failed=$((failed + 1)); failures+=("spa_tile_signoff"); }
+grep -q '^SIGNOFF PASS' build/signoff_all/spa_tile.out 2>/dev/null && passed=$((passed + 1))
 for check in "$@"; do
   step "$check" make "$check"
 done

@@ -63,6 +63,7 @@ export CLUSTER_GRID_TCL = $(WORK_HOME)/spa_cluster.grid.tcl
 
 export POST_FLOORPLAN_TCL = $(CLUSTER_DIR)/floorplan.tcl
 export MACRO_PLACEMENT_TCL = $(CLUSTER_DIR)/macros.tcl
+export POST_TAPCELL_TCL = $(CLUSTER_DIR)/channels.tcl
 export PDN_TCL = $(CLUSTER_DIR)/pdn.tcl
 export MACRO_ROWS_HALO_X = 1.08
 export MACRO_ROWS_HALO_Y = 1.08

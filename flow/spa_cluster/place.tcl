@@ -1,13 +1,7 @@
 # CHANNELS BETWEEN TILES
-# The 10 um channels between tiles carry the wires between the south band and
-# the spine, and no cell belongs in them. The first top global route
-# overflowed 5,921 times in the channel between tiles 3 and 4, where the
-# placer had left state arbiter and host spill cells. Blockages placed before
-# global placement made it diverge (GPL-0305), a soft blockage after it let
-# the detailed placer put 300 cells back (15,809 overflows), and a hard one
-# failed the placement check on the taps and row ends under it. So the rows
-# in each channel are taken out here, with their taps and row ends, and
-# every cell that global placement left there moves to the nearer mouth.
+# The channels between tiles have no rows (channels.tcl). A cell that global
+# placement still leaves in one moves to the nearer mouth, and detailed
+# placement takes it from there.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set mouth_gap [expr {round(2.0 * $dbu)}]
@@ -27,8 +21,6 @@ proc inside {box x_min y_min x_max y_max} {
 }
 
 set moved 0
-set removed_rows 0
-set removed_cells 0
 for {set column 0} {$column < 7} {incr column} {
   set west [lindex $tiles $column]
   set east [lindex $tiles [expr {$column + 1}]]
@@ -36,21 +28,10 @@ for {set column 0} {$column < 7} {incr column} {
   set x_max [$east xMin]
   set y_min [$west yMin]
   set y_max [$west yMax]
-  foreach row [$block getRows] {
-    if {[inside [$row getBBox] $x_min $y_min $x_max $y_max]} {
-      odb::dbRow_destroy $row
-      incr removed_rows
-    }
-  }
   foreach inst [$block getInsts] {
     if {[[$inst getMaster] isBlock]} continue
     set box [$inst getBBox]
     if {![inside $box $x_min $y_min $x_max $y_max]} continue
-    if {[$inst isFixed]} {
-      odb::dbInst_destroy $inst
-      incr removed_cells
-      continue
-    }
     lassign [$inst getLocation] x y
     if {$y - $y_min < $y_max - $y} {
       $inst setLocation $x [expr {$y_min - $mouth_gap - [$box getDY]}]
@@ -60,7 +41,7 @@ for {set column 0} {$column < 7} {incr column} {
     incr moved
   }
 }
-puts "Channels between tiles: $removed_rows rows and $removed_cells taps and row ends taken out, $moved cells moved to the mouths"
+puts "Channels between tiles: $moved cells moved to the mouths"
 
 # SCAN CHAINS
 source [file dirname [info script]]/../common/scan_stitch.tcl

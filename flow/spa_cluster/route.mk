@@ -24,7 +24,7 @@ export SKIP_INCREMENTAL_REPAIR = 1
 export SKIP_ANTENNA_REPAIR = 1
 
 # DETAILED ROUTE
-# Six passes bound the first routed top, which is run for its layout and
-# sign-off verdict while the overflow at the channel between tiles 3 and 4
-# stands. The router reports what it leaves.
-export DETAILED_ROUTE_END_ITERATION = 6
+# A pass over the whole top took 40 minutes with the overflow at the channel
+# between tiles 3 and 4. Ten passes bound the run, and the router reports
+# what it leaves.
+export DETAILED_ROUTE_END_ITERATION = 10
