@@ -191,6 +191,56 @@ commit whose files made the run.
      - 73,501 after pass 0
      - not read
      - 1777577
+   * - cluster-place-8
+     - spa_cluster
+     - place, state arbiter guided around the banks, timing-driven buffers kept (stopped, not kept)
+     - -2,378 core (flow, repair's start)
+     - -8,556 (flow)
+     - not read
+     - not run
+     - not run
+     - not read
+     - uncommitted trial on 1480d3e's parent
+   * - cluster-place-9
+     - spa_cluster
+     - place, as cluster-place-8 with timing-driven buffers virtual (stopped, not kept)
+     - -548 core (before repair)
+     - -435.6
+     - not read
+     - not run
+     - not run
+     - not read
+     - uncommitted trial on 1480d3e's parent
+   * - cluster-place-10
+     - spa_cluster
+     - place, channel rows taken out at the floorplan
+     - -24.0 core
+     - -3.20
+     - +10.1
+     - not run
+     - not run
+     - not read
+     - 1480d3e
+   * - cluster-cts-4
+     - spa_cluster
+     - clock tree with the tile trunk
+     - -211 core (flow)
+     - -98.7 (flow)
+     - -47.9 (flow)
+     - not run
+     - not run
+     - not read
+     - 1480d3e
+   * - cluster-route-4
+     - spa_cluster
+     - global and detailed route (ten passes), fill, final report, GDS
+     - see routed-top.rst
+     - see routed-top.rst
+     - see routed-top.rst
+     - 0
+     - 0 after pass 9 (40,482 after pass 0)
+     - 10,642 with taps
+     - 1480d3e
 
 Records:
 
@@ -200,3 +250,5 @@ Records:
   clock trees and hold repair, and the first routing attempts.
 - ``first-signoff.rst``: the tile's first verdict, its ECO and sign-off, and
   the top's channels, tile clock trunk and route.
+- ``routed-top.rst``: the channels cleared at the floorplan, the guides tried
+  and dropped, the first routed top and its sign-off verdict.

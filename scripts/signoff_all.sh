@@ -33,18 +33,58 @@ verdict() {
   grep -q '^SIGNOFF PASS' "$log"
 }
 
-# The tile's verdict runs beside the top's build and verdict, since neither
-# reads the other's results.
+# Both verdicts and the checks that read only the final databases run side
+# by side once the builds are done: 4 cores for the tile's verdict, 8 for the
+# top's and 3 for the checks. The IR maps read the verdicts' own IR runs, so
+# they come last.
 step spa_tile_build make spa_tile-eco
-step spa_tile_signoff verdict build/signoff_all/spa_tile.out \
-  signoff/spa_tile.toml --out build/signoff/spa_tile &
-tile_signoff=$!
 step spa_cluster_build make spa_cluster-final
-step spa_cluster_signoff verdict build/signoff_all/spa_cluster.out \
-  signoff/spa_cluster.toml --out build/signoff/spa_cluster
-wait "$tile_signoff" || { failed=$((failed + 1)); failures+=("spa_tile_signoff"); }
-grep -q '^SIGNOFF PASS' build/signoff_all/spa_tile.out 2>/dev/null && passed=$((passed + 1))
+
+status=build/signoff_all/status
+rm -rf "$status"
+mkdir -p "$status"
+
+# A step in the background leaves its outcome in a file of its own.
+background() {
+  local name="$1"
+  shift
+  if step "$name" "$@"; then
+    touch "$status/$name.passed"
+  else
+    touch "$status/$name.failed"
+  fi
+}
+
+background spa_tile_signoff verdict build/signoff_all/spa_tile.out \
+  signoff/spa_tile.toml -j 4 --out build/signoff/spa_tile &
+background spa_cluster_signoff verdict build/signoff_all/spa_cluster.out \
+  signoff/spa_cluster.toml -j 8 --out build/signoff/spa_cluster &
+
+late=()
+(
+  for check in "$@"; do
+    case "$check" in
+      *-ir-maps) ;;
+      *) background "$check" make "$check" ;;
+    esac
+  done
+) &
 for check in "$@"; do
+  case "$check" in
+    *-ir-maps) late+=("$check") ;;
+  esac
+done
+wait
+
+for outcome in "$status"/*; do
+  [ -e "$outcome" ] || continue
+  name=$(basename "$outcome")
+  case "$name" in
+    *.passed) passed=$((passed + 1)) ;;
+    *.failed) failed=$((failed + 1)); failures+=("${name%.failed}") ;;
+  esac
+done
+for check in "${late[@]}"; do
   step "$check" make "$check"
 done
 
