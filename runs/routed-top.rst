@@ -99,3 +99,69 @@ Two causes stand out:
 
 Neither is fixed in this route, which was run for the layout and the
 verdict.
+
+Sign-off verdict
+----------------
+
+``signoff run signoff/spa_cluster.toml`` was started on the routed top
+(files of 1480d3e) 35 minutes before the landing. Every group it finished
+by then::
+
+    PASS  lock, size, design, structure, equiv, rtl, bench, coverage,
+          mutants, placement, gatesim, grid
+    FAIL  crossings    1182 crossings with no [[crossing]] entry
+    N/A   antenna      the kit has no antenna rules
+
+Gate-level runs pass on the synthesized and final netlists from three
+random starts and from all ones (24 of 24), BIST on all 20 macros among
+them. The crossings that fail are the link FIFOs' Gray pointers and words,
+the flush handshake and the link reset, which the top's configuration never
+listed, and a path from a ``core_clk`` flop to ``scan_out[46]``: the SDCs
+give chains 46 and 47 to ``link_clk``, while the stitching gave chain 46 to
+``core_clk`` (880 to 878 flops on chains 40 to 46, 672 on chain 47). The
+timing, power, IR, DRC and LVS groups had not finished at the landing and
+are open in ``signoff/pending``.
+
+Checks of the project's own
+---------------------------
+
+On the final databases of this route and of the tile's ECO:
+
+========================== ================================= ==========
+Check                      Result                            Verdict
+========================== ================================= ==========
+scan shift                 48 chains of 473 to 880 flops     PASS
+gated flops                99.37% (tile 99.9%, top 98.0%)    PASS
+SLVT share                 7.68% (tile 5.57%, top 18.83%)    PASS
+idle to sustained power    3.62% (tile 1.75%, top 8.22%)     PASS
+SRAM power                 5.19 to 5.23 mW and 2.55 to       FAIL
+                           2.61 mW a macro
+flat timing, func, SS      setup -369.6 ps, hold -110.3 ps   FAIL
+========================== ================================= ==========
+
+The top's standard cells draw 39.9 mW in the workload, twice the plan's
+20 mW. The SRAM check asks for an added 2.535 mW a 256x256 macro in place of
+2.72 (the Liberty now gives 2.47 to 2.51 mW in the workload), and the 256x64
+macros' Liberty alone is over the plan's 2 mW.
+
+Flat timing shows what the tile's model hides. The tiles' registers are
+clocked about 270 ps before the top's spill registers (637 against 911 ps
+at SS in the worst hold path, from a tile's ``spill_out_data`` to its
+destination register). The tile trunk was balanced at the tree to the
+model's 333 ps of insertion and the top's mean of 790 ps, so both the
+tile's own insertion and the routed top's tree differ from what the
+balance assumed. The worst setup path runs from a neighbour register at the
+spine centre to tile 7's ``spill_in_tag`` (-192.4 ps into the tile), and the
+worst hold path is the one above (-110.3 ps).
+
+Next changes
+------------
+
+- Balance the tile trunk to the tiles' insertion measured in flat timing,
+  and check the balance again after routing.
+- Balance the gated branches above their clock gates, so that each gate
+  sees its clock at its registers' arrival less the short tree below it.
+- Put the ``spill_*_in_ready`` registers beside their pins, with the east
+  and west output registers.
+- List the link crossings, give ``scan_out[46]`` to ``core_clk`` in both
+  SDCs, and set the 256x256 macros' added power to 2.535 mW.
