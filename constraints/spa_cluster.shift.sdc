@@ -60,17 +60,17 @@ set_input_delay {*}$core_outside -max 560 [get_ports sched_start]
 set_input_delay {*}$core_outside -min 0 [get_ports sched_start]
 
 # SCAN PORTS
-# Chains 0 to 45 hold core_clk flops and chains 46 and 47 link_clk flops. The
+# Chains 0 to 46 hold core_clk flops and chain 47 the link_clk flops. The
 # tester gets a fifth of the shift period on each side of a chain.
-set core_scan_in [get_ports {scan_in[0:45]}]
-set link_scan_in [get_ports {scan_in[46] scan_in[47]}]
+set core_scan_in [get_ports {scan_in[0:46]}]
+set link_scan_in [get_ports {scan_in[47]}]
 set_input_delay {*}$core_outside -max 2000 $core_scan_in
 set_input_delay {*}$core_outside -min 0 $core_scan_in
 set_input_delay {*}$link_outside -max 2000 $link_scan_in
 set_input_delay {*}$link_outside -min 0 $link_scan_in
 
-set core_scan_out [get_ports {scan_out[0:45]}]
-set link_scan_out [get_ports {scan_out[46] scan_out[47]}]
+set core_scan_out [get_ports {scan_out[0:46]}]
+set link_scan_out [get_ports {scan_out[47]}]
 set_output_delay {*}$core_outside -max 2000 $core_scan_out
 set_output_delay {*}$core_outside -min 0 $core_scan_out
 set_output_delay {*}$link_outside -max 2000 $link_scan_out

@@ -165,3 +165,19 @@ Next changes
   and west output registers.
 - List the link crossings, give ``scan_out[46]`` to ``core_clk`` in both
   SDCs, and set the 256x256 macros' added power to 2.535 mW.
+
+Fixes after the run
+-------------------
+
+Three fixes went in after the verdict, on the same routed top:
+
+- Both SDCs give chains 0 to 46 to ``core_clk`` and chain 47 to
+  ``link_clk``, as the stitching made them.
+- The top's configuration lists the link FIFOs' pointers and words, the
+  flush handshake and the link reset. ``signoff run --only crossings`` then
+  passes every item on the routed top (6 of 7, the seventh being the
+  pending row it cleared).
+- The added power of each 256x256 macro is 2.535 mW, from the SRAM check.
+
+The SDC change touches the clock-tree stage's inputs, so ``make`` builds the
+top again from its clock tree.

@@ -15,9 +15,9 @@ workload = "$power_run"
 from_ns = "$power_from"
 to_ns = "$power_to"
 # The plan counts 5 mW for each 256x256 SRAM and 2 mW for each 256x64 SRAM.
-# Their Liberty already gives about 2.3 mW and 2.1 mW in the workload, so only
+# Their Liberty already gives about 2.5 mW and 2.6 mW in the workload, so only
 # the 256x256 macros get an added figure (scripts/sram_power.py).
-macro_mw.fakeram7_256x256 = 2.72
+macro_mw.fakeram7_256x256 = 2.535
 
 [files]
 synth = "build/spa_cluster/results/asap7/spa_cluster/base/1_2_yosys.v"
@@ -87,6 +87,21 @@ scheme = "reset"
 from = ["core_rst_n", "link_rst_n"]
 modes = ["func"]
 reason = "both resets are asynchronous pins, each synchronized in its own domain and in the other"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_link.u_flush.core_state", "u_link.u_flush.link_state", "u_link.u_input_fifo.read_pointer_gray", "u_link.u_input_fifo.write_pointer_gray", "u_link.u_output_fifo.read_pointer_gray", "u_link.u_output_fifo.write_pointer_gray", "u_link.u_input_fifo.read_pointer[3]", "u_link.u_input_fifo.write_pointer[3]", "u_link.u_output_fifo.read_pointer[3]", "u_link.u_output_fifo.write_pointer[3]"]
+reason = "flush handshake states and the link FIFOs' Gray pointers, each into a two-stage synchronizer; synthesis merged each pointer's top bit with the Gray code's equal top bit"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_link.u_link_reset.stage[3]"]
+reason = "the synchronized link reset, taken into the core domain's flush logic through a synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_link.u_output_fifo.g_entry[*].word", "u_link.u_input_fifo.g_entry[*].word"]
+reason = "FIFO words, read only at entries that the synchronized write pointer shows as written"
 
 [[inserted]]
 hold = { scan_en = 0 }
