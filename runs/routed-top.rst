@@ -136,7 +136,11 @@ SLVT share                 7.68% (tile 5.57%, top 18.83%)    PASS
 idle to sustained power    3.62% (tile 1.75%, top 8.22%)     PASS
 SRAM power                 5.19 to 5.23 mW and 2.55 to       FAIL
                            2.61 mW a macro
+SRAM power, added 2.535    5.00 to 5.04 mW and 2.55 to       PASS
+mW (4c3ef16)               2.61 mW a macro
 flat timing, func, SS      setup -369.6 ps, hold -110.3 ps   FAIL
+flat timing, FF hold       -99.4 ps (func and shift)         FAIL
+flat timing, shift, SS     setup +7,394 ps, hold -110.3 ps   FAIL
 ========================== ================================= ==========
 
 The top's standard cells draw 39.9 mW in the workload, twice the plan's
