@@ -66,6 +66,7 @@ spa_cluster_place_inputs := flow/spa_cluster/place.mk flow/spa_cluster/place.tcl
   flow/common/scan_stitch.tcl
 spa_cluster_cts_inputs := flow/common/pre_cts.tcl flow/common/post_cts.tcl \
   flow/spa_cluster/pre_cts.tcl flow/spa_cluster/post_cts.tcl flow/spa_cluster/tile_clock.tcl \
+  flow/spa_cluster/clock_buffers.tcl flow/spa_cluster/gate_balance.tcl \
   flow/common/hold_leftovers.tcl \
   constraints/spa_cluster.func.sdc constraints/spa_cluster.shift.sdc \
   $(spa_cluster_views)/spa_tile_slow.lib $(spa_cluster_views)/spa_tile_fast.lib \

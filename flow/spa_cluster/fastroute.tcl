@@ -1,9 +1,11 @@
 # ROUTING LAYERS
 # The floorplan stage stores its layer settings in the database, so these
-# are set again just before global routing. Clock nets take M2 to M7: held
-# to M5 to M7 with the tree's double spacing, the router dropped their
-# spacing rule one net at a time and started its passes again each time.
-set_routing_layers -clock $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+# are set again just before global routing. Clock nets take M2 to M5, whose
+# resistance the tree and its balance steps assume for clock wires (M5's 19
+# ohm/um). Free to use M6 and M7 (12 ohm/um), the top of 1480d3e routed 70%
+# of its clock wire there and the routed arrivals moved 15 to 85 ps from the
+# estimate, by a different amount in each branch.
+set_routing_layers -clock $::env(MIN_ROUTING_LAYER)-M5
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 
 # CLOCK SPACING

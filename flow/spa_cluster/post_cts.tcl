@@ -64,5 +64,23 @@ foreach entry $::sram_clocks {
   puts "SRAM clock: $name on [$best getName], [expr {$best_distance / 1000.0}] um from its driver"
 }
 
+source [file dirname [info script]]/clock_buffers.tcl
+source [file dirname [info script]]/gate_balance.tcl
 source [file dirname [info script]]/tile_clock.tcl
 source [file dirname [info script]]/../common/post_cts.tcl
+
+# SLEW AND CAPACITANCE AFTER REPAIR
+# Setup repair after the tree clones drivers and buffers nets, and global
+# route runs no repair on the top (route.mk), so nothing mended the slews
+# that it left. After the tree of run cluster-cts-5, 186 pins were over the
+# 320 ps limit, the scan enable's loads among them, and sign-off found 2,767
+# over on the routed top of 1480d3e (cluster-route-4). Design rules are repaired here with a
+# margin for routed wires that run longer than placed ones, before the
+# database goes to routing.
+repair_design -slew_margin 20 -cap_margin 20 -verbose
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+report_check_types -max_slew -max_capacitance -violators
+report_worst_slack -max
+report_worst_slack -min

@@ -12,25 +12,7 @@ set ::trunk_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
 set trunk_y [expr {[$core yMin] + round(12.0 * $dbu)}]
 
 proc trunk_buffer {name input x y} {
-  set block [ord::get_db_block]
-  set inst [odb::dbInst_create $block $::trunk_master $name]
-  $inst setLocation [expr {round($x)}] [expr {round($y)}]
-  $inst setPlacementStatus PLACED
-  [$inst findITerm A] connect $input
-  set output [odb::dbNet_create $block ${name}_clk]
-  $output setSigType CLOCK
-  [$inst findITerm Y] connect $output
-  return $output
-}
-
-# A chain of buffers ahead of one load pin, placed at x y.
-proc buffer_before {load count prefix x y} {
-  set net [$load getNet]
-  $load disconnect
-  for {set index 0} {$index < $count} {incr index} {
-    set net [trunk_buffer ${prefix}_$index $net $x $y]
-  }
-  $load connect $net
+  return [clock_buffer $name $input $x $y $::trunk_master]
 }
 
 set port [$block findBTerm core_clk]
@@ -79,34 +61,15 @@ puts "Tile clock trunk: [llength $tiles] tiles, [expr {[llength $west] + [llengt
 # is in step when its pin leads the mean register arrival by the tile's own
 # insertion, taken from its timing model as the middle of its shortest and
 # longest clock tree path.
-set_wire_rc -clock -layer M5
-set ::clock_tree_built 1
-source $::env(FLOW_FUNC_SDC)
-set_propagated_clock [all_clocks]
-estimate_parasitics -placement
+estimate_clock_arrivals
 
-# Arrivals exist only once the search has run, which a slack query forces.
-proc latest_rise {pin} {
-  sta::worst_slack_cmd max
-  set latest ""
-  set paths [[lindex [$pin vertices] 0] path_iterator rise max]
-  while {[$paths has_next]} {
-    set arrival [[$paths next] arrival]
-    if {$latest == "" || $arrival > $latest} {
-      set latest $arrival
-    }
-  }
-  $paths finish
-  if {$latest == ""} {
-    error "tile_clock: no clock arrival at [get_full_name $pin]"
-  }
-  return [expr {$latest * 1e12}]
-}
-
+# Only core_clk's registers count. On the routed top of 1480d3e, 698
+# link_clk registers at a mean of 193 ps pulled the mean of all registers to
+# 728 ps, against 788 ps for core_clk's.
 proc register_mean {} {
   set total 0.0
   set count 0
-  foreach pin [sta::all_registers -clock_pins] {
+  foreach pin [all_registers -clock core_clk -clock_pins] {
     set cell [[[$pin instance] cell] name]
     if {$cell == "spa_tile" || [string match ICG* $cell]} continue
     set total [expr {$total + [latest_rise $pin]}]
@@ -149,7 +112,8 @@ for {set round 0} {$round < 3} {incr round} {
     set index 0
     foreach iterm [$port_net getITerms] {
       if {[[$iterm getInst] getName] != "tile_clock_root"} {
-        buffer_before $iterm $root_buffers tile_clock_delay_${round}_$index $port_x [expr {$trunk_y + round(6.0 * $dbu)}]
+        buffer_before $iterm $root_buffers tile_clock_delay_${round}_$index $port_x [expr {$trunk_y + round(6.0 * $dbu)}] \
+          $::trunk_master
         incr index
       }
     }
@@ -166,7 +130,8 @@ for {set round 0} {$round < 3} {incr round} {
     set pads [expr {int(round($early / $step))}]
     if {$pads > 0} {
       regsub -all {[^A-Za-z0-9]+} [$inst getName] _ label
-      buffer_before $pin $pads tile_clock_pad_${round}_$label $x [expr {[[$pin getBBox] yMin] - round(8.0 * $dbu)}]
+      buffer_before $pin $pads tile_clock_pad_${round}_$label $x [expr {[[$pin getBBox] yMin] - round(8.0 * $dbu)}] \
+        $::trunk_master
       incr padded $pads
     }
   }
