@@ -165,13 +165,20 @@ handoff_libs_fast = $$BC_NLDM_LIB_FILES $(spa_cluster_views)/spa_tile_fast.lib
 handoff_srams = $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram7_256x256.lib \
   $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram_256x64.lib
 
-.PHONY: spa_cluster-handoff
+# HANDOFF_SOURCE is the folder of the routed top's 6_final files; the
+# -run target writes the views from it without building the top first.
+HANDOFF_SOURCE ?= $(spa_cluster_results)
+
+.PHONY: spa_cluster-handoff spa_cluster-handoff-run
 spa_cluster-handoff: spa_cluster-final
+	$(MAKE) --no-print-directory spa_cluster-handoff-run
+
+spa_cluster-handoff-run:
 	$(call spa_cluster_orfs,vars)
 	mkdir -p $(spa_cluster_handoff)
-	cp $(spa_cluster_results)/6_final.gds $(spa_cluster_handoff)/spa_cluster.gds
-	cp $(spa_cluster_results)/6_final.v $(spa_cluster_handoff)/spa_cluster.v
-	cp $(spa_cluster_results)/6_final.spef $(spa_cluster_handoff)/spa_cluster.spef
+	cp $(HANDOFF_SOURCE)/6_final.gds $(spa_cluster_handoff)/spa_cluster.gds
+	cp $(HANDOFF_SOURCE)/6_final.v $(spa_cluster_handoff)/spa_cluster.v
+	cp $(HANDOFF_SOURCE)/6_final.spef $(spa_cluster_handoff)/spa_cluster.spef
 	cp constraints/spa_cluster.func.sdc constraints/spa_cluster.shift.sdc $(spa_cluster_handoff)/
 	grep -v '^set_driving_cell' constraints/spa_cluster.func.sdc > $(spa_cluster_handoff)/spa_cluster.model.sdc
 	source $(spa_cluster_objects)/vars.sh && for corner in slow typical fast; do \
@@ -182,7 +189,7 @@ spa_cluster-handoff: spa_cluster-final
 	  esac; \
 	  env VARS_TCL=$(spa_cluster_objects)/vars.tcl HANDOFF_CORNER=$$corner \
 	    HANDOFF_LIBS="$$libs $(handoff_srams)" \
-	    HANDOFF_ODB=$(spa_cluster_results)/6_final.odb HANDOFF_SPEF=$(spa_cluster_results)/6_final.spef \
+	    HANDOFF_ODB=$(HANDOFF_SOURCE)/6_final.odb HANDOFF_SPEF=$(HANDOFF_SOURCE)/6_final.spef \
 	    HANDOFF_SDC=$(spa_cluster_handoff)/spa_cluster.model.sdc \
 	    HANDOFF_LIB=$(spa_cluster_handoff)/spa_cluster_$$corner.lib \
 	    $$([ $$corner = slow ] && echo HANDOFF_LEF=$(spa_cluster_handoff)/spa_cluster.lef) \

@@ -241,6 +241,56 @@ commit whose files made the run.
      - 0 after pass 9 (40,482 after pass 0)
      - 10,642 with taps
      - 1480d3e
+   * - cluster-place-11
+     - spa_cluster
+     - place, port buffers beside their pins
+     - -3.5 core
+     - -0.04
+     - not read
+     - not run
+     - not run
+     - not read
+     - 325911e
+   * - cluster-cts-5
+     - spa_cluster
+     - clock tree, gated branches balanced (SRAMs and leaves not yet)
+     - -180.3 core (sign-off view); -188.6 (flow)
+     - -85.4 (sign-off view); -101.2 (flow)
+     - -152.1 (both views)
+     - not run
+     - not run
+     - not read
+     - uncommitted step to 325911e
+   * - cluster-cts-6
+     - spa_cluster
+     - clock tree, SRAMs and ungated leaves balanced too
+     - -191.2 core (sign-off view); -186.0 (flow)
+     - -110.4 (sign-off view); -108.4 (flow)
+     - -4.2 (sign-off view); -7.2 (flow)
+     - not run
+     - not run
+     - not read
+     - uncommitted step to 325911e
+   * - cluster-cts-7
+     - spa_cluster
+     - clock tree, design rules repaired after the tree's repair
+     - -190.8 core (sign-off view); -185.6 (flow)
+     - -91.6 (sign-off view)
+     - -25.6 (both views)
+     - not run
+     - not run
+     - not read
+     - 325911e
+   * - cluster-grt-7
+     - spa_cluster
+     - global route of cluster-cts-7, no repair (stopped there)
+     - -87.8 (flow)
+     - -14.3 (flow)
+     - not read
+     - 0
+     - not run
+     - not read
+     - 325911e
 
 Records:
 
@@ -252,3 +302,6 @@ Records:
   the top's channels, tile clock trunk and route.
 - ``routed-top.rst``: the channels cleared at the floorplan, the guides tried
   and dropped, the first routed top and its sign-off verdict.
+- ``top-verdict-and-clock.rst``: sign-off's whole verdict on the routed top,
+  the clock arrivals read on it, and the top placed and its tree built again
+  with port buffers at the pins and the clock branches balanced.
