@@ -20,22 +20,3 @@ foreach net [[ord::get_db_block] getNets] {
   }
 }
 puts "Clock spacing rule taken off $spaced nets"
-
-# CONGESTION LEFT TO DETAILED ROUTING
-# With repair and power recovery off, the flow's incremental global routes
-# after the first one have nothing to route again. Run without
-# -allow_congestion they stopped the stage on the overflow that the first
-# route was allowed to leave (GRT-0116), and with it they left no routes for
-# the parasitics estimate (EST-0005). They are skipped, so the detailed
-# router sees the channel between tiles 3 and 4 and reports what it cannot
-# clear.
-if {[info commands ::global_route_strict] eq ""} {
-  rename ::global_route ::global_route_strict
-  proc ::global_route {args} {
-    if {"-start_incremental" in $args || "-end_incremental" in $args} {
-      puts "Incremental global route skipped: $args"
-      return
-    }
-    ::global_route_strict {*}$args
-  }
-}

@@ -12,11 +12,12 @@ export PRE_GLOBAL_ROUTE_TCL = $(CLUSTER_DIR)/fastroute.tcl
 # cannot clear.
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 10 -congestion_report_iter_step 5 -allow_congestion -verbose
 
-# The top's setup misses come from its clock gates, which see their clock
-# 100 to 200 ps ahead of their registers, and repair at global route does
-# not reach them. It is skipped until the clock structure is changed, so that
-# the top gets its layout and its sign-off verdict.
-export SKIP_INCREMENTAL_REPAIR = 1
+# Design rules and timing are repaired again on global route parasitics.
+# The global route of cluster-cts-7 left 0 overflow, and its routed wires put
+# slews of up to 548 ps back on nets that the tree stage had repaired with a
+# 20% margin; sign-off had found 2,767 pins over the limit on the top of
+# 1480d3e, routed without this repair.
+export SKIP_INCREMENTAL_REPAIR = 0
 
 # The kit has no antenna rules. With overflow left to detailed routing, the
 # antenna pass after global routing dropped its routes, and the parasitics
