@@ -146,7 +146,10 @@ enables decoded from the instruction register and the port tags. Every enable
 is ORed with the synchronized reset, and a register that holds a valid is
 enabled on its own valid as well, so that the valid can clear. The top gates
 its staging, destination, response, bank request and BIST registers the same
-way.
+way. The eight neighbour registers at the spine centre are not gated. Their
+gate's enable came from the neighbour pins, half the row away, and the gate
+sees its clock about 100 ps before its registers, so that enable missed by
+191 ps after the clock tree where the registers' own data paths did not.
 
 Resets
 ------
@@ -240,5 +243,7 @@ The RTL was frozen at commit 74b47c5, after the neighbour registers and the
 registered BIST flag, once both levels met the placement margin. A later
 change to ``rtl/`` needs a reason from a timing or sign-off report, a
 review case or a failing test, named in its commit. The top's clock-gate
-enables after the clock tree (``runs/first-pass.rst``) are the first such
-reason on record.
+enables after the clock tree (run record "First pass", section "Clock tree
+at the top") are the first such reason on record. The neighbour registers
+lost their clock gate for it (run record "Top verdict and clock balance",
+run cluster-cts-6).

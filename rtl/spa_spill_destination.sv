@@ -2,6 +2,7 @@
 module spa_spill_destination #(
   parameter int SOURCES = 8,
   parameter bit CONFIG = 1'b0,                      // the last source is the configuration engine
+  parameter bit GATED = 1'b1,                       // registers behind a clock gate
   parameter int TAG_WIDTH = 6
 ) (
   input  logic                            clk,
@@ -11,7 +12,6 @@ module spa_spill_destination #(
   input  logic [SOURCES-1:0][TAG_WIDTH-1:0] source_tag,
   input  logic [SOURCES-1:0][63:0]        source_data,
   input  logic                            out_ready,     // neighbour ready for the edge outputs, else 1
-  input  logic                            wake,          // opens the clock gate ahead of the decode, or 0
   output logic                            valid,
   output logic [TAG_WIDTH-1:0]            tag,
   output logic [63:0]                     data,
@@ -76,12 +76,16 @@ module spa_spill_destination #(
   end
 
   // REGISTER
-  spa_clock_gate u_gate (
-    .clk         (clk),
-    .enable      (wake | any_request | valid_q | collision_q | drop_q | taken_q | ~rst_n),
-    .test_enable (scan_en),
-    .gated_clk   (hold_clk)
-  );
+  if (GATED) begin : gated
+    spa_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (any_request | valid_q | collision_q | drop_q | taken_q | ~rst_n),
+      .test_enable (scan_en),
+      .gated_clk   (hold_clk)
+    );
+  end else begin : free
+    assign hold_clk = clk;
+  end
 
   always_ff @(posedge hold_clk) begin
     if (!rst_n) begin

@@ -169,7 +169,6 @@ module spa_spill_network (
       .source_tag   (tile_source_tag),
       .source_data  (source_data),
       .out_ready    (1'b1),
-      .wake         (1'b0),
       .valid        (near_valid),
       .tag          (near_tag),
       .data         (near_data),
@@ -178,12 +177,13 @@ module spa_spill_network (
       .config_taken ()
     );
 
-    // The neighbour register's clock gate opens on any neighbour valid, ahead
-    // of the tag decode, because the pins are half the row away and the gate
-    // wants its enable earlier than the register wants its data.
+    // The neighbour register has no clock gate. A gate's enable from the
+    // neighbour pins, half the row away, missed by 191 ps after the clock
+    // tree, because the gate sees its clock about 100 ps before its registers.
     spa_spill_destination #(
       .SOURCES   (3),
       .CONFIG    (1'b1),
+      .GATED     (1'b0),
       .TAG_WIDTH (6)
     ) u_neighbour (
       .clk          (clk),
@@ -193,7 +193,6 @@ module spa_spill_network (
       .source_tag   (far_source_tag),
       .source_data  (far_source_data),
       .out_ready    (1'b1),
-      .wake         (east_in_valid | west_in_valid),
       .valid        (far_valid),
       .tag          (far_tag),
       .data         (far_data),
@@ -222,7 +221,6 @@ module spa_spill_network (
     .source_tag   (edge_source_tag),
     .source_data  (source_data),
     .out_ready    (east_out_ready),
-    .wake         (1'b0),
     .valid        (east_out_valid),
     .tag          (east_out_tag),
     .data         (east_out_data),
@@ -242,7 +240,6 @@ module spa_spill_network (
     .source_tag   (edge_source_tag),
     .source_data  (source_data),
     .out_ready    (west_out_ready),
-    .wake         (1'b0),
     .valid        (west_out_valid),
     .tag          (west_out_tag),
     .data         (west_out_data),
@@ -265,7 +262,6 @@ module spa_spill_network (
     .source_tag   (host_source_tag),
     .source_data  (source_data),
     .out_ready    (1'b1),
-    .wake         (1'b0),
     .valid        (host_valid),
     .tag          (host_word_tag),
     .data         (host_data),

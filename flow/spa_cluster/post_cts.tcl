@@ -79,6 +79,19 @@ source [file dirname [info script]]/../common/post_cts.tcl
 # database goes to routing.
 repair_design -slew_margin 20 -cap_margin 20 -verbose
 detailed_placement
+estimate_parasitics -placement
+
+# HOLD AFTER DESIGN RULES
+# The design-rule repair resizes and buffers clock-to-data paths that hold
+# repair had already met: after the tree of cluster-cts-7, hold read -25.6 ps
+# where it had been -7.2 ps before that repair. One more hold pass mends them.
+set delay_cells [get_lib_cells */HB*xp67_ASAP7_75t_R]
+unset_dont_use $delay_cells
+if {[catch {repair_timing_helper -hold -max_buffer_percent 1} message]} {
+  puts "Hold repair after design rules stopped: $message"
+}
+set_dont_use $delay_cells
+detailed_placement
 check_placement -verbose
 estimate_parasitics -placement
 report_check_types -max_slew -max_capacitance -violators
