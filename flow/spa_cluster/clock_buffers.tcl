@@ -21,12 +21,19 @@ proc clock_buffer {name input x y master} {
   return $output
 }
 
-# A chain of buffers ahead of one load pin, placed at x y.
+# A chain of buffers ahead of one load pin, in a row centred on x y.
+# Stacked at one spot, a chain draws its current through one or two of the
+# grid's via stacks. On the routed top of 1480d3e the worst VDD drop sat at
+# clock buffers in the 8 um band under the tiles, where the tile trunk's
+# delay chains stood, so the buffers stand half an M5 strap pitch apart.
 proc buffer_before {load count prefix x y master} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set step [expr {2.7 * $dbu}]
   set net [$load getNet]
   $load disconnect
   for {set index 0} {$index < $count} {incr index} {
-    set net [clock_buffer ${prefix}_$index $net $x $y $master]
+    set offset [expr {($index - ($count - 1) / 2.0) * $step}]
+    set net [clock_buffer ${prefix}_$index $net [expr {$x + $offset}] $y $master]
   }
   $load connect $net
 }
@@ -57,5 +64,92 @@ proc estimate_clock_arrivals {} {
   set ::clock_tree_built 1
   source $::env(FLOW_FUNC_SDC)
   set_propagated_clock [all_clocks]
+  estimate_parasitics -placement
+}
+
+# Nets of the clock network, by the signal type that the tree builder and
+# clock_buffer give them, held from or freed for repair.
+proc hold_clock_nets {held} {
+  set count 0
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] == "CLOCK"} {
+      $net setDoNotTouch $held
+      incr count
+    }
+  }
+  return $count
+}
+
+# CLOCK PIN SLEW
+# Sign-off holds clock pins to 60 ps at the typical corner, about 10 to 20%
+# below the slow corner's slew. In cluster-trial-cts-1, 50 pins were over it:
+# SRAM clock pins at the end of a delay chain, and gated branches whose
+# leaves spread along the spine. The driver of each net with a clock pin
+# over the limit at the slow corner is taken one size up, in rounds.
+proc repair_clock_slew {{limit 55.0} {rounds 3}} {
+  set call [incr ::clock_slew_calls]
+  set sizes {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+  for {set round 0} {$round < $rounds} {incr round} {
+    estimate_parasitics -placement
+    set drivers [dict create]
+    set over 0
+    foreach pin [all_registers -clock_pins] {
+      set slew [get_property $pin slew_max]
+      if {$slew <= $limit} continue
+      incr over
+      set net [[sta::sta_to_db_pin $pin] getNet]
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+          dict set drivers [$iterm getInst] 1
+        }
+      }
+    }
+    set resized 0
+    set largest 0
+    foreach inst [dict keys $drivers] {
+      set index [lsearch $sizes [[$inst getMaster] getName]]
+      if {$index < 0 || $index == [llength $sizes] - 1} {
+        incr largest
+        continue
+      }
+      $inst swapMaster [[ord::get_db] findMaster [lindex $sizes [expr {$index + 1}]]]
+      incr resized
+    }
+    puts "Clock slew round $round: $over clock pins over $limit ps, $resized drivers resized, $largest left as they are"
+    if {!$resized} break
+  }
+
+  # A long net stays over the limit with the largest buffer. Its pins over
+  # the limit move to a copy of the driver, placed at their centre and fed
+  # from the driver's own input, so that they keep the driver's level.
+  estimate_parasitics -placement
+  set far [dict create]
+  foreach pin [all_registers -clock_pins] {
+    if {[get_property $pin slew_max] <= $limit} continue
+    set iterm [sta::sta_to_db_pin $pin]
+    foreach candidate [[$iterm getNet] getITerms] {
+      if {[$candidate isOutputSignal] && [string match BUF* [[[$candidate getInst] getMaster] getName]]} {
+        dict lappend far [$candidate getInst] $iterm
+      }
+    }
+  }
+  set count 0
+  dict for {driver sinks} $far {
+    set x 0.0
+    set y 0.0
+    foreach sink $sinks {
+      set box [$sink getBBox]
+      set x [expr {$x + ([$box xMin] + [$box xMax]) / 2.0 / [llength $sinks]}]
+      set y [expr {$y + ([$box yMin] + [$box yMax]) / 2.0 / [llength $sinks]}]
+    }
+    regsub -all {[^A-Za-z0-9]+} [$driver getName] _ label
+    set net [clock_buffer clock_split_${call}_$label [[$driver findITerm A] getNet] $x $y [$driver getMaster]]
+    foreach sink $sinks {
+      $sink disconnect
+      $sink connect $net
+    }
+    incr count [llength $sinks]
+  }
+  puts "Clock slew: $count clock pins moved to [dict size $far] copies of their drivers"
   estimate_parasitics -placement
 }

@@ -201,7 +201,7 @@ for {set round 0} {$round < 4} {incr round} {
     set pads [expr {int(round(($target - $mean) / $step))}]
     if {$pads <= 0} continue
     set pin [$inst findITerm [dict get {gate CLK sram clk leaf A} $kind]]
-    set box [$inst getBBox]
+    set box [expr {$kind == "sram" ? [$pin getBBox] : [$inst getBBox]}]
     regsub -all {[^A-Za-z0-9]+} [$inst getName] _ label
     buffer_before $pin $pads gate_pad_${round}_$label [$box xMin] [$box yMin] $::pad_master
     dict set padded $branch $pads

@@ -1,13 +1,17 @@
+source [file dirname [info script]]/clock_buffers.tcl
+
 # SRAM CLOCK PINS
-# Each SRAM joins the leaf net, among those that repeat its own clock net,
-# whose driver is nearest to the SRAM's clock pin, so that it is clocked with
-# the registers around it.
+# Each SRAM gets a buffer beside its clock pin, fed from the nearest of the
+# tree's buffers that repeat its own clock net. Hung on the nearest leaf net
+# itself, a state SRAM sat 123 um of wire from the leaf's driver, and its
+# clock pin saw 376 ps of slew and an arrival 170 ps after the registers.
 set block [ord::get_db_block]
+set sram_master [[ord::get_db] findMaster BUFx8_ASAP7_75t_L]
 proc pin_centre {iterm} {
   set box [$iterm getBBox]
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
-# The net that a leaf net repeats: back through the tree's buffers to the
+# The net that a tree net repeats: back through the tree's buffers to the
 # port, clock gate or other driver that the tree was built from.
 proc clock_source {net} {
   for {set depth 0} {$depth < 64} {incr depth} {
@@ -25,20 +29,13 @@ proc clock_source {net} {
   error "post_cts: no clock source within 64 buffers of [$net getName]"
 }
 
-set leaves {}
+set taps {}
 foreach inst [$block getInsts] {
   if {![string match clkbuf* [$inst getName]]} continue
   set output [$inst findITerm Y]
   set net [$output getNet]
   if {$net == "NULL"} continue
-  set flops 0
-  foreach iterm [$net getITerms] {
-    if {[[$iterm getMTerm] getName] == "CLK" && [[[$iterm getInst] getMaster] isSequential]} {
-      incr flops
-    }
-  }
-  if {!$flops} continue
-  lappend leaves [list $net {*}[pin_centre $output] [clock_source $net]]
+  lappend taps [list $net {*}[pin_centre $output] [clock_source $net]]
 }
 
 foreach entry $::sram_clocks {
@@ -48,35 +45,41 @@ foreach entry $::sram_clocks {
   set source [clock_source [$block findNet $old_net]]
   lassign [pin_centre $pin] x y
   set best ""
-  foreach leaf $leaves {
-    lassign $leaf net leaf_x leaf_y leaf_source
-    if {$leaf_source != $source} continue
-    set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+  foreach tap $taps {
+    lassign $tap net tap_x tap_y tap_source
+    if {$tap_source != $source} continue
+    set distance [expr {abs($tap_x - $x) + abs($tap_y - $y)}]
     if {$best == "" || $distance < $best_distance} {
       set best $net
       set best_distance $distance
     }
   }
   if {$best == ""} {
-    error "post_cts: no leaf net of $source for $name"
+    error "post_cts: no tree net of $source for $name"
   }
-  $pin connect $best
+  regsub -all {[^A-Za-z0-9]+} $name _ label
+  set local [clock_buffer sram_clock_$label $best $x $y $sram_master]
+  $pin connect $local
   puts "SRAM clock: $name on [$best getName], [expr {$best_distance / 1000.0}] um from its driver"
 }
 
-source [file dirname [info script]]/clock_buffers.tcl
 source [file dirname [info script]]/gate_balance.tcl
 source [file dirname [info script]]/tile_clock.tcl
+repair_clock_slew
+
+# Timing and design-rule repair leave the clock nets alone, here and at
+# global route, where the flag is read from the database. In
+# cluster-trial-cts-1 repair put a wire buffer on a leaf net, and its
+# register saw 258 ps of clock slew.
+puts "Clock nets held from repair: [hold_clock_nets 1]"
 source [file dirname [info script]]/../common/post_cts.tcl
 
 # SLEW AND CAPACITANCE AFTER REPAIR
-# Setup repair after the tree clones drivers and buffers nets, and global
-# route runs no repair on the top (route.mk), so nothing mended the slews
-# that it left. After the tree of run cluster-cts-5, 186 pins were over the
-# 320 ps limit, the scan enable's loads among them, and sign-off found 2,767
-# over on the routed top of 1480d3e (cluster-route-4). Design rules are repaired here with a
-# margin for routed wires that run longer than placed ones, before the
-# database goes to routing.
+# Setup repair after the tree clones drivers and buffers nets. After the tree
+# of run cluster-cts-5, 186 pins were over the 320 ps limit, the scan
+# enable's loads among them, and sign-off found 2,767 over on the routed top
+# of 1480d3e (cluster-route-4). Design rules are repaired here with a margin
+# for routed wires that run longer than placed ones.
 repair_design -slew_margin 20 -cap_margin 20 -verbose
 detailed_placement
 estimate_parasitics -placement
@@ -91,6 +94,9 @@ if {[catch {repair_timing_helper -hold -max_buffer_percent 1} message]} {
   puts "Hold repair after design rules stopped: $message"
 }
 set_dont_use $delay_cells
+hold_clock_nets 0
+repair_clock_slew
+hold_clock_nets 1
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement
