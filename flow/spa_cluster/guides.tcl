@@ -63,16 +63,14 @@ for {set column 0} {$column < 8} {incr column} {
   set pairs($column) [list [$west xMin] [$east xMax]]
 }
 
-# NEIGHBOUR AND HOST REGISTERS
+# NEIGHBOUR REGISTERS
 # At the spine centre, above the destination registers of tiles 3 and 4, so
 # that the east and west pins and the farthest tile are each about half the
-# row away. The host register takes every tile's spill_out as well. Left
-# unguided in cluster-trial-cts-1, it sat 86 um east of the centre, and its
-# paths from the west tiles missed by 175 ps after the tree.
+# row away.
 set spine [expr {[$tiles(0) yMax] + $spine_band}]
 set centre_west [expr {([$tiles(3) xMin] + [$tiles(3) xMax]) / 2}]
 set centre_east [expr {([$tiles(4) xMin] + [$tiles(4) xMax]) / 2}]
-guide neighbour {^u_spill/(destination\\\[[0-7]\\\]\.u_neighbour|u_host)/} \
+guide neighbour {^u_spill/destination\\\[[0-7]\\\]\.u_neighbour/} \
   [list [list $centre_west $spine $centre_east [expr {$spine + $end_band}]]]
 
 # OUTPUT REGISTERS
