@@ -291,6 +291,26 @@ commit whose files made the run.
      - not run
      - not read
      - 325911e
+   * - cluster-trial-cts-1
+     - spa_cluster
+     - clock tree, trial build from the tile's placed and tree-stage views
+     - -175.2 core (sign-off view); -180.8 (flow)
+     - -119.3 (sign-off view)
+     - -86.6 (flow)
+     - not run
+     - not run
+     - not read
+     - 6a027ab
+   * - cluster-trial-cts-2
+     - spa_cluster
+     - clock tree, the same placement, SRAM clock buffers and clock slew repair
+     - -155.9 core (sign-off view and flow)
+     - -89.8 (sign-off view)
+     - +15.0 (flow)
+     - not run
+     - not run
+     - not read
+     - 9bb654d
 
 Records:
 
@@ -305,3 +325,6 @@ Records:
 - ``top-verdict-and-clock.rst``: sign-off's whole verdict on the routed top,
   the clock arrivals read on it, and the top placed and its tree built again
   with port buffers at the pins and the clock branches balanced.
+- ``rebuild-and-clock-network.rst``: the rebuild on a new machine, the
+  neighbour registers without a clock gate, and the clock network repairs
+  tried on a trial build of the top.

@@ -1,0 +1,108 @@
+Rebuild and clock network repairs
+=================================
+
+The build machine was replaced, and with it the build folder. Both levels
+are being built again from the committed files by
+``make spa_cluster-final NUM_CORES=8``, started on an empty ``build/`` at
+374bf59. Each stage takes the files that are committed when it starts, so
+the tile runs on the files of 374bf59 (no tile file changed since), and the
+top's stages will run on the commits below. Neither level has reached the
+end of that build in this record, and sign-off has not run on it.
+
+While the tile was built, the top was taken through its clock tree in a
+scratch build of its own, twice, to try the changes below before the real
+top reaches them. That build took the top's floorplan and placement from
+the placed tile's views and its clock tree from the tile's tree-stage views,
+so its figures are trial figures: the real top takes the routed tile's
+views. The trial databases are not kept.
+
+Neighbour registers without a clock gate
+----------------------------------------
+
+After the tree of cluster-cts-6, the worst setup paths ran from the east and
+west input pins to the clock gates of the eight neighbour registers at the
+spine centre (-191 ps). A gate sees its clock about 100 ps before its
+registers, so its enable has that much less time than the registers' data.
+The gate is gone from those registers (commit 6a027ab). The bench passes 16
+of 16, coverage passes, and the mutant draw is caught at 29 of 30 as before,
+by ``signoff run --only lock,design,bench,coverage,mutants`` (18 minutes at
+``-j 4``). The 592 registers now load every cycle, which the idle-power and
+gated-share checks will count on the next final netlist.
+
+In the first trial the gate enables were gone from the failing list, but
+the neighbour registers' own data paths failed instead (560 endpoints, about
+-150 ps). The spill network's paths are all of this kind, long wires on
+placement parasitics, and are judged at global route, where cluster-grt-7
+read -87.8 ps against -190 ps after its tree.
+
+Clock network
+-------------
+
+The trial's tree (cluster-trial-cts-1, flow of 6a027ab) showed three faults
+in the clock network that the earlier runs had also carried:
+
+- The state SRAMs hung on the nearest leaf net whose driver was 80 to 123 um
+  away. Their clock pins saw 312 and 376 ps of slew at SS and arrived 140
+  to 170 ps after the target that every other branch was balanced to. Hold
+  repair then met 8,556 violating endpoints, reached its buffer cap twice
+  (RSZ-0060) and left -86.6 ps.
+- 50 clock pins were over sign-off's 60 ps at the typical corner, the same
+  count that sign-off reported on cluster-route-4: the SRAM pins at the end
+  of their delay chains, which stood at the SRAM's corner, not at its pin
+  (78 to 97 ps), gated branches of the state arbiter whose leaves spread
+  along the spine (up to 136 ps), and one register behind a wire buffer
+  that repair had put on a leaf net (258 ps).
+- Delay chains were stacked at one spot. On cluster-route-4 the worst VDD
+  drop sat at clock buffers in the 8 um band under the tiles, where the
+  tile trunk's chains stood.
+
+Changes (commit 9bb654d):
+
+- Each SRAM gets a BUFx8 beside its clock pin, fed from the nearest of the
+  tree's buffers that repeat its clock net. The state SRAMs then hung 2 to
+  39 um from their drivers.
+- An SRAM's delay pads stand at its clock pin.
+- Delay chains stand in a row, 2.7 um apart.
+- Clock pins over 55 ps at SS get their driver one size larger, in three
+  rounds. Pins still over move to a copy of their driver, placed at their
+  centre and fed from the driver's input.
+- Clock nets are held from timing and design-rule repair, in the tree stage
+  and, through the database, at global route.
+
+======================================= ================ ================
+Top after the tree (trial)              cts-1 (6a027ab)  cts-2 (9bb654d)
+======================================= ================ ================
+setup WNS, flow                         -180.8 ps        -155.9 ps
+setup WNS / TNS, sign-off view          -175.2 / -119.3  -155.9 / -89.8
+hold WNS, flow (SS and FF)              -86.6 ps         +15.0 ps
+hold endpoints before repair            8,556            8,301
+gated branches after balance            743.0-916.8 ps   730.7-886.7 ps
+clock pins over 60 ps at TT             50 on 19 nets    30 on 6 nets
+======================================= ================ ================
+
+The copies of long-net drivers came after cts-2 and were tried on its
+database alone: 52 pins moved to 14 copies, and one pin stayed over 55 ps at
+SS (55.05 ps). Hold there read -16.9 ps, because the copies moved arrivals
+after the hold repair; in the flow the copies come before it.
+
+Still open after cts-2:
+
+- Setup, all in the spill network on placement parasitics: a neighbour
+  register to tile 0's ``spill_in_valid`` (-155.9 ps), the host register
+  (-142 ps), the neighbour registers' data (-124 ps), and the far
+  destination registers.
+- Two registers of the tile reset pipe (``u_core_reset/tile_rst_n[0]`` and
+  ``[1]``) sit on a leaf clocked at 920 ps, 177 ps after the target, which
+  padding cannot move.
+- The host register was guided to the spine centre for one commit and then
+  left unguided again (05c9adb): the trial's global route had its last
+  overflow there (one gcell after ten passes), and unguided it sat within
+  86 um of the centre.
+
+The trial's global route (the database of cts-1, with repair at global
+route on) was stopped after 50 minutes in its tenth pass, with one gcell
+over. A second global route, on the database of cts-2, was started.
+
+Not run or not measured here: the IR effect of the spread chains (the IR
+check runs on a routed top only), the top's route, sign-off of either level
+on this build, and the project's checks on the final netlists.
