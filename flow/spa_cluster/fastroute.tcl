@@ -20,3 +20,18 @@ foreach net [[ord::get_db_block] getNets] {
   }
 }
 puts "Clock spacing rule taken off $spaced nets"
+
+# CONGESTION LEFT TO DETAILED ROUTING
+# The flow's incremental global routes after repair run without
+# -allow_congestion, and any overflow that the first route was allowed to
+# leave stops the stage there (GRT-0116). They get the same allowance, and
+# the detailed router reports what it cannot clear.
+if {[info commands ::global_route_strict] eq ""} {
+  rename ::global_route ::global_route_strict
+  proc ::global_route {args} {
+    if {"-end_incremental" in $args && "-allow_congestion" ni $args} {
+      lappend args -allow_congestion
+    }
+    ::global_route_strict {*}$args
+  }
+}

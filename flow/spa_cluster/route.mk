@@ -7,10 +7,12 @@ export PRE_GLOBAL_ROUTE_TCL = $(CLUSTER_DIR)/fastroute.tcl
 
 # The first global route still overflowed after 30 passes (over an hour),
 # all of it in the 10 um channel between tiles 3 and 4, where the placer
-# had put configuration and link cells. The router now stops after ten
-# passes and leaves the rest to detailed routing, which reports what it
-# cannot clear.
-export GLOBAL_ROUTE_ARGS = -congestion_iterations 10 -congestion_report_iter_step 5 -allow_congestion -verbose
+# had put configuration and link cells; the channels have been empty since.
+# The trial builds of 9bb654d left one gcell over after ten passes, at the
+# neighbour registers, and the router's 3D maze stage that follows an
+# overflow was still running 25 minutes later. The router now takes up to
+# 30 passes, a minute each, and stops at the first without overflow.
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -allow_congestion -verbose
 
 # Design rules and timing are repaired again on global route parasitics.
 # The global route of cluster-cts-7 left 0 overflow, and its routed wires put
