@@ -99,9 +99,33 @@ Still open after cts-2:
   overflow there (one gcell after ten passes), and unguided it sat within
   86 um of the centre.
 
-The trial's global route (the database of cts-1, with repair at global
-route on) was stopped after 50 minutes in its tenth pass, with one gcell
-over. A second global route, on the database of cts-2, was started.
+Global route
+------------
+
+Both trial databases were routed globally with repair at global route on,
+and both were stopped before the repair began. Each left one gcell over
+after its ten passes, at the same spot (476.5, 217.2 um, at the foot of the
+neighbour registers' region, capacity 17 and usage 18), from about 10,000
+after five passes. The router then went into its 3D maze stage
+(``FastRouteCore::mazeRouteMSMDOrder3D`` in a stack read with gdb), where
+the first run sat for 50 minutes and the second for 25 before each was
+stopped. cluster-grt-7 had ended its passes with no overflow and never
+reached that stage.
+
+Two more faults would have met the real top there. The flow's incremental
+routes after repair run without ``-allow_congestion``, so any overflow left
+by the first route stops the stage (GRT-0116); and the route stage was not
+yet run with repair on. Changes (commit 3e1fa4f): up to 30 passes, which
+stop at the first without overflow, and the incremental routes get the same
+allowance as the first.
+
+The tile's route was still in detailed routing (its second pass, about
+22,000 markers) when the top was started from the tile's tree-stage views
+with ``make spa_cluster-place TILE_VIEW_STAGE=cts``. The tile's abstract
+covers every layer of the block and its pins are fixed from the floorplan,
+so it is expected to equal the routed tile's, in which case the running
+build keeps that synthesis, floorplan and placement and builds the top's
+tree with the routed tile's timing models.
 
 Not run or not measured here: the IR effect of the spread chains (the IR
 check runs on a routed top only), the top's route, sign-off of either level
