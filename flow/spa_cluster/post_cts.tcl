@@ -67,6 +67,15 @@ source [file dirname [info script]]/gate_balance.tcl
 source [file dirname [info script]]/tile_clock.tcl
 repair_clock_slew
 
+# MACRO INPUT SLEW
+# The tile's timing model sets no slew limit on its inputs, so repair saw no
+# fault where a spill merge gate at the spine centre drove 375 um of wire to
+# tile 0's spill_in_valid: 1,043 ps of slew and setup -155.9 ps in
+# cluster-trial-cts-2. The kit's 320 ps is set on the whole design, and the
+# stage's SDC carries it to global route. Tried on that database, the repair
+# buffered 26 such nets and the path read -63.3 ps.
+set_max_transition 320 [current_design]
+
 # Timing and design-rule repair leave the clock nets alone, here and at
 # global route, where the flag is read from the database. In
 # cluster-trial-cts-1 repair put a wire buffer on a leaf net, and its
