@@ -99,6 +99,26 @@ Still open after cts-2:
   overflow there (one gcell after ten passes), and unguided it sat within
   86 um of the centre.
 
+Macro input slew
+----------------
+
+The worst path of cts-2 ran from a destination register through the spill
+merge gate to tile 0's ``spill_in_valid``::
+
+    u_spill/destination[0].u_register/valid/QN      867.0
+    u_spill/_2305_/Y (OR2x6, at 411.7, 217.4 um)   1124.7   slew 59.6
+    column[0].u_tile/spill_in_valid (36.1, 196.4)  1467.3   slew 1034.1
+    required 1311.4                                         slack -155.9
+
+The merge gate sat at the spine centre, beside the neighbour registers, and
+drove 375 um of wire to the tile's pin unbuffered. The tile's timing model
+sets no slew limit on its inputs, so repair saw no fault at that pin. With
+the kit's 320 ps set on the whole design, the repair on the cts-2 database
+found 26 such nets, buffered them (52 buffers), and the path read -63.3 ps.
+The tree stage now sets that limit (commit 9b3a29e), and the stage's SDC
+carries it to global route. Sign-off reads the committed SDC, which does
+not set it.
+
 Global route
 ------------
 
