@@ -311,6 +311,16 @@ commit whose files made the run.
      - not run
      - not read
      - 9bb654d
+   * - cluster-place-12
+     - spa_cluster
+     - place, from the tile's tree-stage views, in the rebuild
+     - -101.4 core (flow, ideal clocks)
+     - -19.7 (flow)
+     - not read
+     - not run
+     - not run
+     - not read
+     - 9b3a29e
 
 Records:
 

@@ -147,6 +147,15 @@ so it is expected to equal the routed tile's, in which case the running
 build keeps that synthesis, floorplan and placement and builds the top's
 tree with the routed tile's timing models.
 
+That placement (cluster-place-12) ended at -101.4 ps and -19.7 ns in the
+flow's own report, with ideal clocks, against -3.5 ps for cluster-place-11.
+The repair's worst endpoints were the host register's data. The tile's
+tree-stage model gives ``spill_out_valid`` 552 to 556 ps after the tile's
+clock pin; the routed tile's model, which placement-11 used, has not been
+written yet in this build, so the two are not compared here. The top's
+tree was then started on a copy of this placement, with the committed
+flow.
+
 Not run or not measured here: the IR effect of the spread chains (the IR
 check runs on a routed top only), the top's route, sign-off of either level
 on this build, and the project's checks on the final netlists.
