@@ -156,6 +156,27 @@ written yet in this build, so the two are not compared here. The top's
 tree was then started on a copy of this placement, with the committed
 flow.
 
+In cluster-place-12 the host register's 64 data flops sat in the 8 um band
+under tile 4 (y 116 to 120 um), toward the link that reads them, while its
+select stayed in the spine. A trial placement with the whole host register
+guided into the spine above tile 4, east of the neighbour registers, was
+read with ``flow/spa_cluster/timing.tcl`` (SS, ideal clocks, placement
+parasitics) against cluster-place-12:
+
+============================= ===================== =====================
+Failing endpoints             cluster-place-12      host guided (trial)
+============================= ===================== =====================
+WNS / TNS                     -101.4 ps / -17.7 ns  -75.5 ps / -34.0 ns
+host register                 59                    0
+destination registers         98                    314
+neighbour registers           516                   520
+east / west outputs           22 / 41               73 / 36
+============================= ===================== =====================
+
+The host's paths closed, but its select then stood in the spine where the
+row's east-west spill buses pass, and the destination registers lost more
+than the host gained. The guide was not kept.
+
 Not run or not measured here: the IR effect of the spread chains (the IR
 check runs on a routed top only), the top's route, sign-off of either level
 on this build, and the project's checks on the final netlists.
