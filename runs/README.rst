@@ -321,6 +321,16 @@ commit whose files made the run.
      - not run
      - not read
      - 9b3a29e
+   * - cluster-trial-cts-3
+     - spa_cluster
+     - clock tree on a copy of cluster-place-12, every new clock step
+     - -180.1 core (flow)
+     - not read
+     - +9.6 (flow)
+     - not run
+     - not run
+     - not read
+     - 9b3a29e
 
 Records:
 

@@ -156,6 +156,15 @@ written yet in this build, so the two are not compared here. The top's
 tree was then started on a copy of this placement, with the committed
 flow.
 
+The tree on a copy of cluster-place-12 (cluster-trial-cts-3, flow of
+9b3a29e, the tile's tree-stage views) ran every new step: the state SRAMs'
+buffers hung 51 to 110 um from their tree buffers, 177 gated branches came
+within 653 to 757 ps against a target of 665.8 ps, and the slew repair took
+133 clock pins over 55 ps at SS to 80 by resizing and then moved those 80
+to 17 driver copies. After repair the flow read setup -180.1 ps, worst at
+the host register's data, and hold +9.6 ps, with no clock pin over 55 ps at
+SS.
+
 In cluster-place-12 the host register's 64 data flops sat in the 8 um band
 under tile 4 (y 116 to 120 um), toward the link that reads them, while its
 select stayed in the spine. A trial placement with the whole host register
