@@ -73,6 +73,16 @@ set centre_east [expr {([$tiles(4) xMin] + [$tiles(4) xMax]) / 2}]
 guide neighbour {^u_spill/destination\\\[[0-7]\\\]\.u_neighbour/} \
   [list [list $centre_west $spine $centre_east [expr {$spine + $end_band}]]]
 
+# HOST REGISTER
+# Right above the neighbour registers, in the spine's free upper part. Left
+# to the placer, its data flops went to the band under tile 4, next to the
+# link that reads them, and the select's grant wires then crossed 350 ps of
+# wire inside the register (setup -180.1 ps in cluster-trial-cts-3), while
+# the path on to the output FIFO kept 778 ps. Guided into the band beside
+# the neighbour registers, it crowded the destination registers' selects.
+guide host {^u_spill/u_host/} \
+  [list [list $centre_west [expr {$spine + $end_band}] $centre_east [expr {$spine + $end_band + $spine_band}]]]
+
 # OUTPUT REGISTERS
 guide west_out {^u_spill/u_west_out/} \
   [list [list [$core xMin] $spine [expr {[$tiles(0) xMin] + $end_reach}] [expr {$spine + $end_band}]]]
