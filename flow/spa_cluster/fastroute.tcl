@@ -8,6 +8,15 @@
 set_routing_layers -clock $::env(MIN_ROUTING_LAYER)-M5
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 
+# LAYER ADJUSTMENTS
+# With the platform's 0.25 on every layer, the trial routes of the top left
+# one gcell over after their passes, at the foot of the neighbour registers,
+# and the resistance-aware 3D stage that follows had not ended when it was
+# stopped, 12 to 50 minutes later. The top's upper layers are little used (M5 to M7 under 9%),
+# so they keep more of their tracks. M2 and M3 keep the platform's value.
+set_global_routing_layer_adjustment M2-M3 0.25
+set_global_routing_layer_adjustment M4-$::env(MAX_ROUTING_LAYER) 0.15
+
 # CLOCK SPACING
 # Global routing took the tree's double spacing off one clock net at a time
 # (GRT-0273) and started its passes again after each, about ten minutes a

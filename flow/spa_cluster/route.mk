@@ -1,17 +1,18 @@
 # GLOBAL ROUTE
 # The spine's spill and state buses cross up to 1,000 um, so the router
 # assigns layers by resistance as well, which puts the nets with the least
-# slack on M6 and M7.
+# slack on M6 and M7. Without it, a trial route used 0.6% of M7, and setup
+# on global route parasitics read -417.7 ps before repair, against -247.1
+# ps with it.
 export ENABLE_RESISTANCE_AWARE = 1
 export PRE_GLOBAL_ROUTE_TCL = $(CLUSTER_DIR)/fastroute.tcl
 
 # The first global route still overflowed after 30 passes (over an hour),
 # all of it in the 10 um channel between tiles 3 and 4, where the placer
 # had put configuration and link cells; the channels have been empty since.
-# The trial builds of 9bb654d left one gcell over after ten passes, at the
-# neighbour registers, and the router's 3D maze stage that follows an
-# overflow was still running 25 minutes later. The router now takes up to
-# 30 passes, a minute each, and stops at the first without overflow.
+# The router takes up to 30 passes and stops at the first without overflow.
+# With the layer adjustments of fastroute.tcl, a trial on a tree-stage top
+# ended its passes at the ninth, and the whole route took 30 minutes.
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -allow_congestion -verbose
 
 # Design rules and timing are repaired again on global route parasitics.
