@@ -12,8 +12,9 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 # With the platform's 0.25 on every layer, the trial routes of the top left
 # one gcell over after their passes, at the foot of the neighbour registers,
 # and the resistance-aware 3D stage that follows had not ended when it was
-# stopped, 12 to 50 minutes later. The top's upper layers are little used (M5 to M7 under 9%),
-# so they keep more of their tracks. M2 and M3 keep the platform's value.
+# stopped, 12 to 50 minutes later. The top's upper layers are little used
+# (M5 to M7 under 9%), so they keep more of their tracks. M2 and M3 keep the
+# platform's value.
 set_global_routing_layer_adjustment M2-M3 0.25
 set_global_routing_layer_adjustment M4-$::env(MAX_ROUTING_LAYER) 0.15
 
