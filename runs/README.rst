@@ -331,6 +331,56 @@ commit whose files made the run.
      - not run
      - not read
      - 9b3a29e
+   * - cluster-place-13
+     - spa_cluster
+     - place, host register guided above the neighbour registers, tile tree-stage views
+     - -59.6 core (timing.tcl, ideal clocks)
+     - -13.4
+     - not read
+     - not run
+     - not run
+     - not read
+     - 10f240e
+   * - cluster-trial-grt-1
+     - spa_cluster
+     - global route of cluster-trial-cts-3, committed settings, stopped in the 3D stage
+     - not read
+     - not read
+     - not read
+     - 1 gcell after ten passes
+     - not run
+     - not read
+     - e2d7ccb
+   * - cluster-trial-grt-2
+     - spa_cluster
+     - as grt-1, M4 to M7 adjusted to 0.15, no resistance-aware layers, stopped in repair
+     - -338.7 core (flow, in repair)
+     - not read
+     - not read
+     - 0 after nine passes
+     - not run
+     - not read
+     - trial of 3020ada without resistance-aware layers
+   * - cluster-trial-grt-3
+     - spa_cluster
+     - as grt-2 with resistance-aware layers, with repair
+     - +0.5 core (flow)
+     - 0
+     - +15.0 (flow)
+     - 0 after nine passes
+     - not run
+     - not read
+     - 3020ada
+   * - cluster-trial-cts-4
+     - spa_cluster
+     - clock tree on a copy of cluster-place-13
+     - -118.4 core (flow); -111.6 (sign-off view, placement parasitics)
+     - -61.4 (sign-off view)
+     - +0.1 (flow); +20.3 (sign-off view, SS)
+     - not run
+     - not run
+     - not read
+     - 10f240e
 
 Records:
 
@@ -348,3 +398,6 @@ Records:
 - ``rebuild-and-clock-network.rst``: the rebuild on a new machine, the
   neighbour registers without a clock gate, and the clock network repairs
   tried on a trial build of the top.
+- ``host-guide-and-global-route.rst``: the host register guided into the
+  spine's upper part, and the global route's passes, layer adjustments and
+  resistance-aware layers tried on trial builds of the top.

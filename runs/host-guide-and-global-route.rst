@@ -1,0 +1,103 @@
+Host register guide and the top's global route
+===============================================
+
+The rebuild of both levels went on from its stamps. The tile's route stage
+had been stopped in detailed routing with its global route saved, and its
+input digest was the one taken when it started, so its detailed route,
+fill and copy steps were run again from that database (``5_1_grt.odb``)
+and the stage was then stamped. The top was tried in scratch builds while
+the tile routed. Every top figure below rests on the tile's tree-stage
+views, so it is an estimate for the top that the routed tile's views will
+give.
+
+Host register
+-------------
+
+In the tree of cluster-trial-cts-3 the worst path ran from tile 0's
+``spill_out_valid`` to the host register::
+
+    column[0].u_tile/spill_out_valid               1089.2
+    u_spill/_2365_/Y (AND3x4, request decode)      1451.5
+    u_spill/u_host/_0909_/Y (CKINVDCx16)            1639.5
+    u_spill/u_host/_0913_/Y (AND4x2, grant)         1798.7
+    u_spill/u_host/_1027_/Y (OR4x2, select)         1985.9
+    u_spill/u_host/data[53]/D                       2110.1   slack -180.1
+
+About 350 ps of it is wire buffers inside the host register, between the
+request decode, the grant and the AND-OR select. The placer had put the
+64 data flops in the 8 um band under tile 4, next to the output FIFO that
+reads them, and the select stayed in the spine. The path from the host
+register to the FIFO kept 778 ps. The host register is now guided into the
+spine's empty upper part, right above the neighbour registers (commit
+10f240e). The guide tried in the previous record stood beside the neighbour
+registers, in the band where the destination selects sit, and cost them
+more than the host gained.
+
+Placement with the tile's tree-stage views, ``flow/spa_cluster/timing.tcl``
+at SS with ideal clocks. The trial placement and the stamped one
+(cluster-place-13) gave the same database:
+
+============================= ===================== =====================
+Failing endpoints             cluster-place-12      cluster-place-13
+============================= ===================== =====================
+WNS / TNS                     -101.4 ps / -17.7 ns  -59.6 ps / -13.4 ns
+host register                 59                    0
+destination registers         98                    203
+neighbour registers           516                   427
+east / west outputs           22 / 41               0 / 16
+all                           737                   649
+============================= ===================== =====================
+
+Global route
+------------
+
+The trial routes ran the flow's global route stage alone on a tree-stage
+database in a scratch build, with repair on, as the top's route stage
+will.
+
+The first, on cluster-trial-cts-3 with the committed settings, left one
+gcell over after ten passes, at the same spot as the trials of the last
+record (470.8, 217.2 um, the foot of the neighbour registers' region,
+capacity 17 and usage 18). There were five cells within 3 um of it, so the
+demand is wires passing, not pins. The router then sat in its 3D stage.
+A stack read with gdb showed where the time goes::
+
+    est::MakeWireParasitics::estimateParasitics
+    grt::FastRouteCore::updateSlacks
+    grt::FastRouteCore::mazeRouteMSMDOrder3D
+    grt::FastRouteCore::run
+
+The resistance-aware mode updates every net's slack inside that stage. The
+run was stopped after 12 minutes there.
+
+Two trials on the same database then kept more tracks on M4 to M7 (layer
+adjustment 0.15 against the platform's 0.25, M2 and M3 unchanged), one with
+the resistance-aware layer assignment and one without:
+
+================================ ====================== ======================
+Trial (cluster-trial-cts-3)      adjustments only       adjustments and
+                                                        resistance-aware
+================================ ====================== ======================
+passes to no overflow            9                      9
+global route time                6 minutes              30 minutes
+M7 usage                         0.59%                  1.14%
+setup at repair start (flow)     -417.7 ps, 2,954       -247.1 ps, 1,181
+                                 endpoints              endpoints
+setup after repair (flow)        stopped at -338.7 ps   +0.5 ps
+hold after repair (flow)         not reached            +15.0 ps (926 buffers)
+================================ ====================== ======================
+
+Without the resistance-aware assignment the long spill nets stay on M2 and
+M4 (46 and 20 ohm/um, against 12 on M6 and M7), and repair stalled. The
+top keeps that assignment, and the adjustments are committed (commit
+3020ada). The whole stage took 70 minutes on three threads.
+
+Still open
+----------
+
+The top's tree on cluster-place-13 (cluster-trial-cts-4, the same flow as
+trial-cts-3) read -118.4 ps in the flow and, in the sign-off view on
+placement parasitics, -111.6 ps setup and +20.3 ps hold at SS, with 1,081
+failing endpoints: the neighbour registers from the east and west input
+pins (578), the destination registers (293), the east and west outputs
+(148) and the state SRAMs' write data (50).
