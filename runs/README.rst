@@ -382,6 +382,57 @@ commit whose files made the run.
      - not read
      - 10f240e
 
+   * - cluster-trial-grt-4
+     - spa_cluster
+     - global route of cluster-trial-cts-4, committed settings, stopped in repair (GRT-0183)
+     - not read
+     - not read
+     - not read
+     - 0 after nine passes
+     - not run
+     - not read
+     - fbe42ae
+   * - tile-route-3
+     - spa_tile
+     - route in the rebuild, detailed route resumed from the saved global route
+     - -9.0 core (flow, final report)
+     - -0.041 (flow)
+     - not read
+     - 2 (left to detailed routing)
+     - 0 after pass 7 (21,943 after pass 0)
+     - not read
+     - 374bf59
+   * - tile-eco-2
+     - spa_tile
+     - ECO on tile-route-3 (64 threshold swaps), GDS, sign-off
+     - +3.9 core (sign-off)
+     - 0
+     - +12.7 (sign-off)
+     - 0
+     - 0 (sign-off drc)
+     - 4,266
+     - 374bf59
+   * - cluster-place-14
+     - spa_cluster
+     - place, the routed tile's views
+     - -42.8 core (timing.tcl, ideal clocks)
+     - -9.7
+     - not read
+     - not run
+     - not run
+     - not read
+     - 10f240e
+   * - cluster-cts-8
+     - spa_cluster
+     - clock tree of the rebuild, the routed tile's views
+     - -110.1 core (flow); -122.7 (sign-off view, placement parasitics)
+     - -79.4 (sign-off view)
+     - -85.0 (flow, scan enable paths); +6.8 SS and -0.7 FF (sign-off view)
+     - not run
+     - not run
+     - not read
+     - 10f240e
+
 Records:
 
 - ``trial-place.rst``: both levels at full size through global placement,

@@ -10,6 +10,25 @@ the tile routed. Every top figure below rests on the tile's tree-stage
 views, so it is an estimate for the top that the routed tile's views will
 give.
 
+Tile
+----
+
+The resumed detailed route ended with no violation after its seventh pass
+(21,943 after the first, as in the stopped run, whose passes it repeated
+exactly at eight threads). Global routing had left an overflow of 2 on M5.
+The flow's final report read setup -9.0 ps, and the ECO's 64 threshold swaps
+took it to +10.2 ps (tile-eco-2). ``signoff run signoff/spa_tile.toml -j 3
+--record`` on it gave SIGNOFF PASS in every group, with the same figures as
+tile-eco-1 (setup +3.9 ps, hold +12.7 ps, 30,401 cells after synthesis,
+12.31 mW), so ``runs/signoff.csv`` did not change.
+
+The tile's abstract from the routed database is not the tree stage's. Its
+obstructions reach 0.037 um from the block's edges, where the tree stage's
+stopped 1.08 um short on the east and west, because routing runs to the
+edge. The outline and pins are the same. The top's synthesis takes the
+abstract as an input, so the build ran the top's synthesis, floorplan and
+placement again with the routed tile's views (cluster-place-14).
+
 Host register
 -------------
 
@@ -47,6 +66,10 @@ neighbour registers           516                   427
 east / west outputs           22 / 41               0 / 16
 all                           737                   649
 ============================= ===================== =====================
+
+With the routed tile's views the same floorplan placed at -42.8 ps and -9.7
+ns (cluster-place-14): destination registers 312, neighbour registers 88,
+east and west outputs 72 and 34, host 0.
 
 Global route
 ------------
@@ -92,7 +115,20 @@ M4 (46 and 20 ohm/um, against 12 on M6 and M7), and repair stalled. The
 top keeps that assignment, and the adjustments are committed (commit
 3020ada). The whole stage took 70 minutes on three threads.
 
-Still open
+The committed settings were then run on the trial tree below
+(cluster-trial-grt-4). Global routing again ended its passes at the ninth
+with no overflow, in 30 minutes, but the repair of design rules that
+follows stopped at once::
+
+    [ERROR GRT-0183] Net net74103: heap underflow during 3D maze routing.
+
+The net was one that the repair had just made. The same steps run by hand
+in a session of their own on that database (the flow's pin access step left
+out) did not fail, with or without the resistance-aware layers, and
+net74103 there joined two new buffers in the spine at y = 223.8 um. The
+fault is the router's, and it did not repeat outside the flow.
+
+Trial tree
 ----------
 
 The top's tree on cluster-place-13 (cluster-trial-cts-4, the same flow as
@@ -101,3 +137,24 @@ placement parasitics, -111.6 ps setup and +20.3 ps hold at SS, with 1,081
 failing endpoints: the neighbour registers from the east and west input
 pins (578), the destination registers (293), the east and west outputs
 (148) and the state SRAMs' write data (50).
+
+Top tree with the routed tile's views
+-------------------------------------
+
+The build's own tree (cluster-cts-8, on cluster-place-14) read -110.1 ps
+setup and -85.0 ps hold in the flow, where ``scan_en`` is free and its
+paths to the scan-enable pins are timed; hold repair stopped at its buffer
+cap (RSZ-0060) twice. In the sign-off view on placement parasitics
+(``scan_en`` held by each mode's SDC) the same database reads:
+
+=================================== ============ ============
+sign-off view, cluster-cts-8        SS           FF
+=================================== ============ ============
+func setup WNS / TNS                -122.7 ps /  not run
+                                    -79.4 ns
+func hold                           +6.8 ps      -0.7 ps (2 endpoints)
+shift hold                          +28.0 ps     +7.9 ps
+=================================== ============ ============
+
+The failing setup endpoints are the spill network's again: neighbour
+registers 584, destination registers 435, east and west outputs 129.
