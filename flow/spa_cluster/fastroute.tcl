@@ -31,6 +31,20 @@ foreach net [[ord::get_db_block] getNets] {
 }
 puts "Clock spacing rule taken off $spaced nets"
 
+# PIN ACCESS
+# The stage computes pin access points ahead of global routing. In both flow
+# runs on trees of this top, the repair of design rules that follows then
+# stopped on the first net that it made (GRT-0183, heap underflow during 3D
+# maze routing). The same steps without the pin access step passed on one of
+# those databases, with and without resistance-aware layers. The detailed
+# router computes its own pin access.
+if {[info commands ::pin_access_before_route] eq ""} {
+  rename ::pin_access ::pin_access_before_route
+  proc ::pin_access {args} {
+    puts "Pin access left to the detailed router"
+  }
+}
+
 # CONGESTION LEFT TO DETAILED ROUTING
 # The flow's incremental global routes after repair run without
 # -allow_congestion, and any overflow that the first route was allowed to
