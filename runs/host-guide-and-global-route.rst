@@ -128,6 +128,22 @@ out) did not fail, with or without the resistance-aware layers, and
 net74103 there joined two new buffers in the spine at y = 223.8 um. The
 fault is the router's, and it did not repeat outside the flow.
 
+The build's own route stage then met it on cluster-cts-8, after 41 minutes
+of global routing (one gcell over after ten passes, at the same foot of the
+neighbour registers' region, cleared by the 3D stage)::
+
+    [ERROR GRT-0183] Net net73757: heap underflow during 3D maze routing.
+
+The flow runs a pin access step before global routing, which the hand runs
+had left out. On the cluster-cts-8 database, pin access with plain layer
+assignment passed the repair too (125 buffers), so the fault needs both. The
+stage now leaves pin access to the detailed router, which computes its own
+(commit 8534438). Run again, global routing ended with no overflow in 36
+minutes, the repair of design rules passed (102 buffers on 66 nets), and
+the timing repair began at -144.0 ps in the flow's view (a scan-enable
+path) and stood at -33.1 ps on the neighbour registers' data after 37
+rounds when this record was written.
+
 Trial tree
 ----------
 
