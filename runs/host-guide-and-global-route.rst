@@ -136,8 +136,9 @@ neighbour registers' region, cleared by the 3D stage)::
 
 The flow runs a pin access step before global routing, which the hand runs
 had left out. On the cluster-cts-8 database, pin access with plain layer
-assignment passed the repair too (125 buffers), so the fault needs both. The
-stage now leaves pin access to the detailed router, which computes its own
+assignment passed the repair too (125 buffers). The fault came only with
+both, and not on every database (cluster-trial-grt-3 had both). The stage
+now leaves pin access to the detailed router, which computes its own
 (commit 8534438). Run again, global routing ended with no overflow in 36
 minutes, the repair of design rules passed (102 buffers on 66 nets), and
 the timing repair began at -144.0 ps in the flow's view (a scan-enable
