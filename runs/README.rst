@@ -432,6 +432,16 @@ commit whose files made the run.
      - not run
      - not read
      - 10f240e
+   * - cluster-grt-8
+     - spa_cluster
+     - global route of cluster-cts-8 with repair, pin access left to detailed routing (running)
+     - -5.7 core (flow, after setup repair)
+     - -0.020 (flow)
+     - -83.1 (flow, scan enable paths, at hold repair's start)
+     - 0 after eight passes
+     - not run
+     - not read
+     - 8534438
 
 Records:
 

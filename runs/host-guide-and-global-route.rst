@@ -140,10 +140,13 @@ assignment passed the repair too (125 buffers). The fault came only with
 both, and not on every database (cluster-trial-grt-3 had both). The stage
 now leaves pin access to the detailed router, which computes its own
 (commit 8534438). Run again, global routing ended with no overflow in 36
-minutes, the repair of design rules passed (102 buffers on 66 nets), and
-the timing repair began at -144.0 ps in the flow's view (a scan-enable
-path) and stood at -33.1 ps on the neighbour registers' data after 37
-rounds when this record was written.
+minutes (eight passes), the repair of design rules passed (102 buffers on 66
+nets), and the timing repair began at -144.0 ps in the flow's view (a
+scan-enable path) and ended at -5.7 ps and -19.6 ps of TNS over 4 endpoints
+(cluster-grt-8). Hold repair then began at -83.1 ps on 1,492 endpoints, the
+worst from the ``scan_en`` port, which the flow leaves free and each
+sign-off mode holds constant. The stage had not ended, and detailed routing
+had not started, when this record was written.
 
 Trial tree
 ----------
