@@ -434,12 +434,12 @@ commit whose files made the run.
      - 10f240e
    * - cluster-grt-8
      - spa_cluster
-     - global route of cluster-cts-8 with repair, pin access left to detailed routing (running)
-     - -5.7 core (flow, after setup repair)
-     - -0.020 (flow)
-     - -83.1 (flow, scan enable paths, at hold repair's start)
+     - global route of cluster-cts-8 with repair, pin access left to detailed routing
+     - -4.1 core (flow)
+     - -0.047 (flow)
+     - -7.7 (flow)
      - 0 after eight passes
-     - not run
+     - detailed route running
      - not read
      - 8534438
 

@@ -145,8 +145,12 @@ nets), and the timing repair began at -144.0 ps in the flow's view (a
 scan-enable path) and ended at -5.7 ps and -19.6 ps of TNS over 4 endpoints
 (cluster-grt-8). Hold repair then began at -83.1 ps on 1,492 endpoints, the
 worst from the ``scan_en`` port, which the flow leaves free and each
-sign-off mode holds constant. The stage had not ended, and detailed routing
-had not started, when this record was written.
+sign-off mode holds constant, and ended at -7.8 ps. After the incremental
+routes the stage's own report read setup -4.1 ps (TNS -47.3 ps, 26
+endpoints), hold -7.7 ps (TNS -39.7 ps, 11 endpoints) and 4 pins over the
+slew limit, all in the flow's view on global route parasitics. Detailed
+routing started from that database, and had not ended when this record was
+written.
 
 Trial tree
 ----------
