@@ -25,8 +25,8 @@ orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   $(2)
 
 results = $(BUILD)/$(1)/results/asap7/$(1)/base
-# The final database of a level: the tile's comes from its ECO variant.
-final_results = $(BUILD)/$(1)/results/asap7/$(1)/$(if $(filter spa_tile,$(1)),eco,base)
+# The final database of a level: the tile's comes from its functional ECO.
+final_results = $(BUILD)/$(1)/results/asap7/$(1)/$(if $(filter spa_tile,$(1)),functional_eco,base)
 
 # CONTENT STAMPS
 # A stage runs when the digest of its inputs differs from the one stored with
@@ -45,12 +45,14 @@ stamp = $(PYTHON) scripts/stamp.py $(1) \
   $($(2)_$(3)_inputs)
 
 # $(1) design, $(2) stage, $(3) previous stage, $(4) later stages
+# The stamp is written on a line of its own. Make runs a line that calls
+# $(MAKE) even under -n, and a dry run must not mark a stage as current.
 define flow_stage
 .PHONY: $(1)-$(2)
 $(1)-$(2): $(if $(3),$(1)-$(3))
-	@$$(call stamp,check,$(1),$(2),$(3),$(4)) || { \
-	  $$(MAKE) --no-print-directory $(1)-$(2)-run && \
-	  $$(call stamp,write,$(1),$(2),$(3),$(4)); }
+	@$$(call stamp,check,$(1),$(2),$(3),$(4)) || \
+	  $$(MAKE) --no-print-directory $(1)-$(2)-run
+	@$$(call stamp,write,$(1),$(2),$(3),$(4))
 endef
 
 define flow_stages

@@ -6,7 +6,7 @@
   "rtl/spa_slice.sv",
   "rtl/spa_state_file.sv",
   "rtl/spa_crossbar.sv",
-  "rtl/spa_tile.sv",
+  "build/eco/rtl/spa_tile.sv",
   "rtl/spa_sync.sv",
   "rtl/spa_reset_sync.sv",
   "rtl/spa_async_fifo.sv",

@@ -12,16 +12,17 @@ spa_cluster_views := $(BUILD)/spa_cluster/views
 
 # TILE VIEWS
 # The tile's abstract and timing models come from its database at
-# TILE_VIEW_STAGE, by default the routed tile after its ECO, with its
+# TILE_VIEW_STAGE, by default the routed tile after its last ECO, with its
 # extracted parasitics.
 # CI takes them from the placed tile (TILE_VIEW_STAGE=place), which gives the
 # same outline and pins, with ideal clocks and no routing obstructions.
 # Views from before the tile's clock tree leave out its clock tree path.
-TILE_VIEW_STAGE ?= eco
-tile_view_results = $(if $(filter eco,$(TILE_VIEW_STAGE)),$(call final_results,spa_tile),$(call results,spa_tile))
-tile_view_odb = $(if $(filter final eco,$(TILE_VIEW_STAGE)),$(tile_view_results)/6_final.odb,$(spa_tile_$(TILE_VIEW_STAGE)_output))
+TILE_VIEW_STAGE ?= $(spa_tile_last_stage)
+tile_view_variant = $(if $(filter eco functional_eco,$(TILE_VIEW_STAGE)),$(TILE_VIEW_STAGE),base)
+tile_view_results = $(BUILD)/spa_tile/results/asap7/spa_tile/$(tile_view_variant)
+tile_view_odb = $(if $(filter final eco functional_eco,$(TILE_VIEW_STAGE)),$(tile_view_results)/6_final.odb,$(spa_tile_$(TILE_VIEW_STAGE)_output))
 tile_view_ideal = $(if $(filter floorplan place,$(TILE_VIEW_STAGE)),1,0)
-tile_view_spef = $(if $(filter final eco,$(TILE_VIEW_STAGE)),$(tile_view_results)/6_final.spef)
+tile_view_spef = $(if $(filter final eco functional_eco,$(TILE_VIEW_STAGE)),$(tile_view_results)/6_final.spef)
 spa_tile_objects_dir := $(BUILD)/spa_tile/objects/asap7/spa_tile/base
 
 spa_cluster_views_inputs := $(tile_view_odb) $(tile_view_spef) constraints/spa_tile.func.sdc \

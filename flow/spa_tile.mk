@@ -1,6 +1,6 @@
 DESIGNS += spa_tile
 CI_DESIGNS += spa_tile
-spa_tile_last_stage := eco
+spa_tile_last_stage := functional_eco
 
 include flow/spa_tile/rtl.mk
 
@@ -15,6 +15,7 @@ spa_tile_settings := STATE_ENTRIES SPA_TILE_SYNTH_DONT_USE
 spa_tile_orfs = $(call orfs,spa_tile,STATE_ENTRIES=$(STATE_ENTRIES) $(1))
 spa_tile_results := $(call results,spa_tile)
 spa_tile_eco_results := $(BUILD)/spa_tile/results/asap7/spa_tile/eco
+spa_tile_functional_eco_results := $(BUILD)/spa_tile/results/asap7/spa_tile/functional_eco
 
 # STAGE INPUTS
 spa_tile_synth_inputs := $(SPA_TILE_RTL) \
@@ -32,6 +33,8 @@ spa_tile_cts_inputs := flow/spa_tile/cts.mk flow/common/hold_leftovers.tcl \
 spa_tile_route_inputs := flow/spa_tile/route.mk flow/spa_tile/fastroute.tcl
 spa_tile_final_inputs :=
 spa_tile_eco_inputs := flow/common/eco.tcl flow/spa_tile/eco.mk scripts/eco_apply.py
+spa_tile_functional_eco_inputs = $(ECO_PATCHES) flow/spa_tile/functional_eco.tcl \
+  flow/spa_tile/functional_eco_route.tcl scripts/eco_hold_routes.py
 
 spa_tile_synth_output := $(spa_tile_results)/1_synth.odb
 spa_tile_floorplan_output := $(spa_tile_results)/2_floorplan.odb
@@ -40,6 +43,7 @@ spa_tile_cts_output := $(spa_tile_results)/4_cts.odb
 spa_tile_route_output := $(spa_tile_results)/5_route.odb
 spa_tile_final_output := $(spa_tile_results)/6_final.gds
 spa_tile_eco_output := $(spa_tile_eco_results)/6_final.gds
+spa_tile_functional_eco_output := $(spa_tile_functional_eco_results)/6_final.gds
 
 # STAGES
 .PHONY: spa_tile-synth-run
@@ -79,7 +83,7 @@ spa_tile-final-run:
 # The last misses of the routed tile are repaired by ECO in a variant of its
 # own, so that the routed database stays as the flow left it.
 include flow/spa_tile/eco.mk
-$(eval $(call flow_stage,spa_tile,eco,final,))
+$(eval $(call flow_stage,spa_tile,eco,final,functional_eco))
 
 .PHONY: spa_tile-eco-run
 spa_tile-eco-run:
@@ -98,6 +102,56 @@ spa_tile-eco-run:
 	cp $(spa_tile_eco_results)/eco_input.sdc $(spa_tile_eco_results)/6_1_fill.sdc
 	$(call spa_tile_orfs,FLOW_VARIANT=eco do-6_final.sdc do-6_report)
 	$(call spa_tile_orfs,FLOW_VARIANT=eco do-gds)
+
+# FUNCTIONAL ECO
+# Late RTL changes are patches in eco/, which eco-rtl applies to a copy of
+# the RTL in build/eco, with a tile design file that names the copy. The
+# cluster's design file names the patched tile itself. The frozen RTL
+# still builds the routed tile, and this stage takes each change into the
+# database after the timing ECO by script. The patched RTL is synthesized on
+# its own as the reference for equivalence.
+ECO_PATCHES := $(sort $(wildcard eco/*.patch))
+eco_dir := $(BUILD)/eco
+
+.PHONY: eco-rtl
+eco-rtl:
+	rm -rf $(eco_dir).new
+	mkdir -p $(eco_dir).new/designs $(eco_dir)
+	cp -r rtl $(eco_dir).new/rtl
+	for patch in $(ECO_PATCHES); do \
+	  patch -p1 --no-backup-if-mismatch -d $(eco_dir).new < $$patch; \
+	done
+	sed 's|"rtl/|"build/eco/rtl/|' designs/spa_tile.json > $(eco_dir).new/designs/spa_tile.json
+	rsync -rc --delete $(eco_dir).new/ $(eco_dir)/
+	rm -rf $(eco_dir).new
+
+$(eval $(call flow_stage,spa_tile,functional_eco,eco,))
+
+.PHONY: spa_tile-functional_eco-run
+spa_tile-functional_eco-run: eco-rtl
+	$(call spa_tile_orfs,FLOW_VARIANT=functional_eco vars)
+	mkdir -p $(spa_tile_functional_eco_results) $(BUILD)/spa_tile/logs/asap7/spa_tile/functional_eco \
+	  $(BUILD)/spa_tile/reports/asap7/spa_tile/functional_eco
+	$(call spa_tile_orfs,FLOW_VARIANT=functional_eco DONT_USE_CELLS='$(SPA_TILE_SYNTH_DONT_USE)' \
+	  VERILOG_FILES='$(addprefix $(eco_dir)/,$(SPA_TILE_RTL))' do-yosys-canonicalize do-yosys)
+	cp $(spa_tile_eco_results)/6_final.odb $(spa_tile_functional_eco_results)/functional_eco_input.odb
+	cp $(spa_tile_eco_results)/6_final.sdc $(spa_tile_functional_eco_results)/functional_eco_input.sdc
+	cp $(spa_tile_eco_results)/6_final.sdc $(spa_tile_functional_eco_results)/6_1_fill.sdc
+	cp $(spa_tile_eco_results)/5_route.sdc $(spa_tile_functional_eco_results)/5_route.sdc
+	VARS_TCL=$(BUILD)/spa_tile/objects/asap7/spa_tile/functional_eco/vars.tcl \
+	  $(OPENROAD) -no_init -exit -threads $(NUM_CORES) \
+	    -log $(BUILD)/spa_tile/logs/asap7/spa_tile/functional_eco/functional_eco.log \
+	    flow/spa_tile/functional_eco.tcl
+	$(OPENROAD) -python -exit scripts/eco_hold_routes.py \
+	  --odb $(spa_tile_functional_eco_results)/functional_eco_placed.odb \
+	  --changed $(spa_tile_functional_eco_results)/functional_eco_changed.txt \
+	  --output $(spa_tile_functional_eco_results)/functional_eco_held.odb
+	VARS_TCL=$(BUILD)/spa_tile/objects/asap7/spa_tile/functional_eco/vars.tcl \
+	  $(OPENROAD) -no_init -exit -threads $(NUM_CORES) \
+	    -log $(BUILD)/spa_tile/logs/asap7/spa_tile/functional_eco/functional_eco_route.log \
+	    flow/spa_tile/functional_eco_route.tcl
+	$(call spa_tile_orfs,FLOW_VARIANT=functional_eco do-6_final.sdc do-6_report)
+	$(call spa_tile_orfs,FLOW_VARIANT=functional_eco do-gds)
 
 # CHECKS
 # CI holds the placed tile to its constraints in both modes, its placement,

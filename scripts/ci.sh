@@ -34,10 +34,12 @@ signoff_step() {
 TILE_PLACED=build/spa_tile/results/asap7/spa_tile/base/3_place.odb
 CLUSTER_SYNTH=build/spa_cluster/results/asap7/spa_cluster/base/1_2_yosys.v
 
+# The design files name the RTL with the patches of eco/.
+step eco_rtl make eco-rtl
 step cluster_function signoff_step build/ci/cluster_function.out \
   signoff/spa_cluster.toml --only lock,design,bench,coverage,mutants --out build/ci/signoff_cluster_function
 step tile_function signoff_step build/ci/tile_function.out \
-  signoff/spa_tile.toml --only lock,design,bench,coverage --out build/ci/signoff_tile_function
+  signoff/spa_tile_eco.toml --only lock,design,bench,coverage --out build/ci/signoff_tile_function
 step tile_place make spa_tile-ci
 step tile_floorplan_bad_input make spa_tile-check-bad
 step tile_early signoff_step build/ci/tile_early.out \

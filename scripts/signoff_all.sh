@@ -33,11 +33,12 @@ verdict() {
   grep -q '^SIGNOFF PASS' "$log"
 }
 
-# Both verdicts and the checks that read only the final databases run side
-# by side once the builds are done: 4 cores for the tile's verdict, 8 for the
-# top's and 3 for the checks. The IR maps read the verdicts' own IR runs, so
+# The verdicts and the checks that read only the final databases run side
+# by side once the builds are done: 2 cores for each of the tile's verdicts
+# (as routed, and after its functional ECO), 8 for the top's and 3 for the
+# checks. The IR maps read the verdicts' own IR runs, so
 # they come last.
-step spa_tile_build make spa_tile-eco
+step spa_tile_build make spa_tile-functional_eco
 step spa_cluster_build make spa_cluster-final
 
 status=build/signoff_all/status
@@ -56,7 +57,9 @@ background() {
 }
 
 background spa_tile_signoff verdict build/signoff_all/spa_tile.out \
-  signoff/spa_tile.toml -j 4 --out build/signoff/spa_tile &
+  signoff/spa_tile.toml -j 2 --out build/signoff/spa_tile &
+background spa_tile_eco_signoff verdict build/signoff_all/spa_tile_eco.out \
+  signoff/spa_tile_eco.toml -j 2 --out build/signoff/spa_tile_eco &
 background spa_cluster_signoff verdict build/signoff_all/spa_cluster.out \
   signoff/spa_cluster.toml -j 8 --out build/signoff/spa_cluster &
 
@@ -88,7 +91,8 @@ for check in "${late[@]}"; do
   step "$check" make "$check"
 done
 
-grep -h '^SIGNOFF' build/signoff_all/spa_tile.out build/signoff_all/spa_cluster.out 2>/dev/null
+grep -h '^SIGNOFF' build/signoff_all/spa_tile.out build/signoff_all/spa_tile_eco.out \
+  build/signoff_all/spa_cluster.out 2>/dev/null
 if [ "$failed" -gt 0 ]; then
   echo "signoff: failed steps: ${failures[*]}"
 fi

@@ -80,6 +80,8 @@ def main():
     if args.action == "check":
         current = digest(args)
         if os.path.exists(args.output) and os.path.exists(stamp) and open(stamp).read() == current:
+            if os.path.exists(pending):
+                os.remove(pending)
             print(f"{args.stage}: current")
             return 0
         print(f"{args.stage}: {'inputs changed' if os.path.exists(stamp) else 'no result yet'}")
@@ -88,12 +90,15 @@ def main():
             handle.write(current)
         return 1
 
+    # Only a check that found the stage out of date leaves a pending digest,
+    # so a stage that was current is left as it is.
+    if not os.path.exists(pending):
+        return 0
+
     # A stage that ran again invalidates every later one, even when its own
     # inputs are unchanged.
     if not os.path.exists(args.output):
         sys.exit(f"stamp: {args.stage} left no {args.output}")
-    if not os.path.exists(pending):
-        sys.exit(f"stamp: no pending digest for {args.stage}")
     for stage in args.later:
         later = os.path.join(args.dir, stage + ".sha256")
         if os.path.exists(later):

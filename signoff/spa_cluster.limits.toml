@@ -64,3 +64,9 @@ top_layer = "M7"
 [[goal]]
 figure = "bench_slice_ops_per_cycle"
 min = 128
+
+# The cluster outline: a 2:1 rectangle around one row of eight tiles with
+# 10 um channels.
+[[goal]]
+figure = "die_area_um2"
+max = 476000

@@ -43,7 +43,7 @@ model = ["tb/fakeram_256x64.sv"]
 [[macro]]
 name = "spa_tile"
 lef = "build/spa_cluster/views/spa_tile.lef"
-gds = "build/spa_tile/results/asap7/spa_tile/eco/6_final.gds"
+gds = "build/spa_tile/results/asap7/spa_tile/functional_eco/6_final.gds"
 lib = { slow = "build/spa_cluster/views/spa_tile_slow.lib", typical = "build/spa_cluster/views/spa_tile_typical.lib", fast = "build/spa_cluster/views/spa_tile_fast.lib" }
 
 [[timing.port]]

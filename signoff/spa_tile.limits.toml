@@ -19,3 +19,8 @@ ir_drop_pct = 0.4
 
 [routing]
 top_layer = "M6"
+
+# The tile outline: 3:2 at 56% final utilization of its measured cell area.
+[[goal]]
+figure = "die_area_um2"
+max = 8200

@@ -1,12 +1,13 @@
 # FOUR-STATE RESET CHECK
-# The cluster RTL starts with every flop unknown, both resets are applied, and
-# no control output of the cluster or of a tile may then be unknown. It runs
-# with the bench's SRAM models, and again with the same models driving X on a
-# cycle without ce_in, as the kit's fakeram models do, so that no known value
-# from an unread SRAM can hide a flop that reset missed.
+# The cluster RTL, with the patches of eco/, starts with every flop unknown,
+# both resets are applied, and no control output of the cluster or of a tile
+# may then be unknown. It runs with the bench's SRAM models, and again with
+# the same models driving X on a cycle without ce_in, as the kit's fakeram
+# models do, so that no known value from an unread SRAM can hide a flop that
+# reset missed.
 XCHECK_TIMEOUT ?= 600
 xcheck_dir := $(BUILD)/spa_cluster/checks/xcheck
-xcheck_rtl = $(sort $(SPA_TILE_RTL) $(SPA_CLUSTER_RTL))
+xcheck_rtl = $(addprefix $(eco_dir)/,$(sort $(SPA_TILE_RTL) $(SPA_CLUSTER_RTL)))
 xcheck_pattern_srams := tb/fakeram7_256x256.sv tb/fakeram_256x64.sv
 xcheck_unknown_srams := $(xcheck_dir)/fakeram7_256x256.sv $(xcheck_dir)/fakeram_256x64.sv
 
@@ -18,7 +19,7 @@ xcheck_run = timeout $(XCHECK_TIMEOUT) iverilog -g2012 -o $(xcheck_dir)/$(1).vvp
   grep -q '^xcheck \(PASS\|FAIL\)' $(xcheck_dir)/$(1).log
 
 .PHONY: spa_cluster-xcheck
-spa_cluster-xcheck:
+spa_cluster-xcheck: eco-rtl
 	mkdir -p $(xcheck_dir)
 	rm -f $(BUILD)/spa_cluster/checks/xcheck.rpt $(xcheck_dir)/sram_*.log
 	for sram in $(xcheck_pattern_srams); do \
@@ -38,7 +39,7 @@ spa_cluster-xcheck:
 # The check must fail when one tile control flop is left out of reset, and
 # must name that flop.
 .PHONY: spa_cluster-xcheck-bad
-spa_cluster-xcheck-bad:
+spa_cluster-xcheck-bad: eco-rtl
 	mkdir -p $(xcheck_dir)
 	rm -f $(xcheck_dir)/unreset_flop.log
 	$(call xcheck_run,unreset_flop,$(xcheck_pattern_srams),-s xcheck_unreset_flop \

@@ -28,7 +28,7 @@ export ADDITIONAL_LIBS = $(CLUSTER_VIEWS)/spa_tile_slow.lib $(SRAM_LIBS)
 
 # The tile's own layout goes into the top's GDS. The fakerams have no
 # layout, which the platform allows (GDS_ALLOW_EMPTY).
-export ADDITIONAL_GDS = $(WORK_HOME)/../spa_tile/results/asap7/spa_tile/eco/6_final.gds
+export ADDITIONAL_GDS = $(WORK_HOME)/../spa_tile/results/asap7/spa_tile/functional_eco/6_final.gds
 
 # LIBRARIES AND CORNERS
 # The first threshold named gives the flops and the clock buffers.
