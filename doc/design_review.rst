@@ -5,8 +5,11 @@ The plan was reviewed before design work by reviewers who had only the
 requirements and the plan. Each fault below was shown with a failing case,
 and the plan was changed before the RTL was written. A second set of cases
 (R-1 to R-5) was found later by reading the plan against the requirements.
-The last column names the bench run or flow run that covers each one. A run
-marked "open" has not yet shown the fix.
+The last column names the bench run, flow run or check that covers each one.
+Every bench run named passes on the RTL in sign-off's bench group, on the
+files of cluster-route-4 and again after 6a027ab. Where a flow run or check
+has run and missed, its row gives the figure and the run, and the miss stands
+in the pending list (``signoff/pending``).
 
 .. list-table::
    :header-rows: 1
@@ -21,7 +24,7 @@ marked "open" has not yet shown the fix.
      - A spill to a neighbour took six cycles against a limit of four: spill_out, output register, neighbour input register, destination register, tile input register, write
      - high
      - No ``spill_in`` register in the tile, and neighbour inputs feed the destination selects unregistered. Three cycles inside the cluster, four across
-     - bench ``spills`` (every latency, on time and one step early) and ``neighbour`` (cycles at the pins); timing of the neighbour pin to the farthest destination register at the first top placement
+     - bench ``latency`` (exact cycles at the neighbour pins, tile to tile and neighbour in to neighbour out) and ``spills`` (every latency, on time and one step early). The neighbour pin to the farthest destination register missed by 330 ps at the first top placement (cluster-place-4), which led to R-5
    * - DR-2
      - ``instr_run`` high for one cycle captured the word but clocked X a step late, so an in-place add ran twice
      - high
@@ -31,12 +34,12 @@ marked "open" has not yet shown the fix.
      - Per-gate enable flops kept the gated share under 90% (87.9% in a tile)
      - high
      - Leaf enables decoded from existing flops and valids; enable flops only on root gates
-     - gated-share script on the final netlist, per level (open)
+     - gated-share check (``make metrics``) on the final netlists of cluster-route-4 and tile-eco-1: 99.37% over the cluster (tile 99.9%, top 98.0%). The neighbour registers lost their gate after that route (S-2), so the figure is open on the next final top
    * - DR-4
      - A registered ``link_out_ready`` halved the output link, and a vector every second step overflowed the FIFO
      - medium
      - ``link_out_ready`` drives the output register's load; overflow is dropped with a sticky flag; host pacing rule in the interface note
-     - bench ``output`` (full rate with ready toggling, overflow with ``vector_drop``)
+     - bench ``output`` (full rate with ready toggling, overflow with ``vector_drop``). Full rate is checked while a held FIFO drains, not while a schedule runs (verification note, known weaknesses)
    * - DR-5
      - The 512-bit word had no room for the tile field
      - medium
@@ -46,7 +49,7 @@ marked "open" has not yet shown the fix.
      - Synchronous reset never reached gated flops, so a destination register rewrote an entry every cycle
      - high
      - Every enable ORed with the synchronized reset; reset at least four cycles at the gates; valid registers enabled on their own valid
-     - bench ``core_reset`` and ``link_reset``; four-state simulation (open)
+     - bench ``core_reset`` and ``link_reset``, and the four-state simulation (``make spa_cluster-xcheck``). On the frozen RTL it missed: with the SRAM models driving unknown data while idle, every tile's ``state_req_write`` was unknown after reset, because the request gate opens during reset and loaded it from an unread word. The tile's functional ECO (``eco/spa_tile_state_request_reset.patch``) resets the flag, and the check passes on the patched RTL
    * - DR-7
      - Spills landing during a halt made step and run disagree
      - high
@@ -61,22 +64,22 @@ marked "open" has not yet shown the fix.
      - Four scan chains could not hold a 24-entry tile
      - medium
      - Five chains a tile, at most 48 at the top
-     - scan shift simulation on the final netlist, with chain lengths (open)
+     - scan shift simulation on the final netlists (``make spa_tile-scan-sim`` and ``spa_cluster-scan-sim``): five chains of 473 to 476 flops a tile (tile-eco-1), and all 48 chains of 473 to 880 flops shift over the cluster (cluster-route-4)
    * - DR-10
      - Neighbour ports accepted spills during this cluster's reset
      - medium
      - ``spill_*_in_ready``, low in reset; the sender drops and sets ``neighbour_drop``
-     - bench ``core_reset`` and ``neighbour``
+     - bench ``core_reset`` (readies low in mid-traffic, inputs ignored while not ready, the first spill in the first ready cycle) and ``neighbour`` (readies low and toggling, drops and ``neighbour_drop``)
    * - DR-11
      - The top's IR share could not hold over the tile row with one source point a bump
      - high
      - 2.0% top and 0.4% tile; bumps feed M9 over 16 um pads; M8 and M9 straps lined up with the bumps
-     - signoff ir at both levels, IR maps of both rails (open)
+     - ``signoff`` ir at both levels and IR maps of both rails (``make spa_tile-ir-maps`` and ``spa_cluster-ir-maps``). Tile: 0.228% on VDD and 0.248% on VSS against 0.4% (tile-eco-2). Top: VDD 3.43% against 2.0%, a miss, and VSS 1.57% (cluster-route-4). With the tile's drop and at 1.25 times the power, 4.29% and 1.96% against 3%
    * - DR-12
      - SRAM power was counted twice
      - medium
      - Added macro power is the stated figure less the Liberty's own in the workload
-     - per-macro power lines in the run record (open)
+     - per-macro lines of the SRAM power check (``make spa_cluster-sram-power``) on cluster-route-4, run record "First routed top": 5.00 to 5.04 mW a 256x256 macro with 2.535 mW added, and 2.55 to 2.61 mW a 256x64 macro from its Liberty alone, over the plan's 2 mW. The check passes
    * - R-1
      - A halt packet reached two clusters in different cycles, so their steps drifted apart with no flag
      - high
@@ -101,7 +104,7 @@ marked "open" has not yet shown the fix.
      - The neighbour input path has about 250 ps less than the tile's spill output path for the same distance and select
      - medium
      - Measured first: -330 ps at the first top placement, -237 ps at the second and -361 ps after its clock tree, at the clock gate of the register above the farthest tile. The neighbour inputs now go to a neighbour register for each tile at the spine centre, merged into ``spill_in`` after the registers, with the same latencies and collision outcomes
-     - bench ``spills`` and ``neighbour`` (latencies and collisions); top timing from the pins to the neighbour registers and from those to ``spill_in`` in the runs after the change
+     - bench ``spills``, ``latency`` and ``neighbour`` (latencies and collisions). Top timing after the change: the placed top's worst path was -26.1 ps, within the margin (cluster-place-5), then the gate enables missed by 191 ps after the tree (cluster-cts-6, see S-2). On the routed top, flat timing missed by 192.4 ps from a neighbour register to tile 7's ``spill_in_tag`` (cluster-route-4). After the rebuild's tree, 584 neighbour-register endpoints miss on placement parasitics (cluster-cts-8). Open on the next routed top
 
 The neighbour registers (the fix of R-5) change the spill network, so they
 were reviewed the same way, by a reviewer who had only the requirements, the
@@ -122,22 +125,22 @@ in every output and cycle. The cases below were shown on the placed top.
      - From the neighbour register at the centre to tile 0's ``spill_in`` is about 400 um. The pin is reached at 405 ps with the flow's mean wire, 345 ps on M4 and 288 ps on M6, against the 350 ps budget, and the tile has about 50 ps of slack behind it
      - high
      - Global routing assigns layers by resistance, so that the long spine nets take M6 and M7
-     - top timing after routing (open)
+     - flat timing on the routed top missed on this path by 192.4 ps, from a neighbour register to tile 7's ``spill_in_tag`` (cluster-route-4). Resistance-aware layers took a trial global route from -338.7 ps to +0.5 ps (cluster-trial-grt-2 and -3), and the rebuild's global route reads -4.1 ps in the flow's view, an estimate (cluster-grt-8). Open until that route is finished and timed
    * - S-2
      - Every neighbour register takes both pins, so one pin is always half the die away from its clock gate, whose clock arrives ahead of the registers
      - high
-     - The gate opens on any neighbour valid, ahead of the tag decode. Smaller gates nearer the flops, or ungated data flops, are the next steps if routing leaves a miss
-     - top timing after the clock tree (open)
+     - The gate opens on any neighbour valid, ahead of the tag decode. That enable still missed after the tree, so the neighbour registers have no clock gate since 6a027ab and load every cycle
+     - the gate enables missed by 191 ps after the tree (cluster-cts-6). Without the gate no enable fails in the trial tree (cluster-trial-cts-1), and the registers' own data paths are followed under R-5
    * - S-3
      - The top's flops grew to about 6,150 on ``core_clk``, too many for six chains of 1,000
      - medium
      - Seven ``core_clk`` chains (40 to 46) and one ``link_clk`` chain (47), as the stitch script already makes them
-     - scan shift simulation on the final netlist
+     - scan shift simulation on the final netlist of cluster-route-4: chains 40 to 46 hold 878 to 880 ``core_clk`` flops and chain 47 holds 672 ``link_clk`` flops, and all shift
    * - S-4
      - The top's timing report still named the old neighbour paths
      - low
      - Report the pins to the neighbour registers, their gates, and the neighbour registers to ``spill_in``
-     - top timing report (open)
+     - top timing report (``flow/spa_cluster/timing.tcl``), which prints the pins to the neighbour registers and those registers to the ``spill_in`` of tiles 0 and 7 for every top placement from cluster-place-6 on
    * - S-5
      - Halted, an ENTRY_WRITE to a tile that a running neighbour spills into every step never finds a free cycle, and later packets wait behind it
      - low

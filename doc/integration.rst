@@ -1,31 +1,247 @@
 Integration notes
 =================
 
-These notes are for the chip team that places twelve clusters and connects
-them to the host. The ports, packets and rules are specified in the
-interface note (Tailwind-SPA interface). The hand-off views (GDS, LEF,
-Liberty, netlist, SPEF and SDC) are not produced yet.
+The chip carries twelve Tailwind-SPA clusters. Each cluster talks to the
+host over its own 64-bit link, trades spills with its east and west
+neighbours in the core clock, and runs its schedule in lockstep with the
+others from one ``sched_start`` strobe. The ports, packets and rules are the
+interface note's (Tailwind-SPA interface). Every figure here names the run
+that measured it. The cluster is not signed off, and a figure that has not
+yet been measured on the final top is marked open, with the latest measured
+figure and its run.
 
-Connections
------------
+Outline and layers
+------------------
 
-- ``core_clk`` (800 MHz) and ``link_clk`` (625 MHz) enter at the south
-  centre. The two are asynchronous.
-- ``sched_start`` must reach all twelve clusters in the same ``core_clk``
-  cycle. Every start, halt and single step of a schedule waits for it, which
-  keeps the clusters in lockstep.
-- ``spill_east_out_*`` of one cluster connects to ``spill_west_in_*`` of its
-  east neighbour, and ``spill_west_out_*`` to the west neighbour's
-  ``spill_east_in_*``, with the readies crossed the same way. The chip gets
-  560 ps of the 1.25 ns cycle between the clusters, counted from the mean
-  clock arrival at the port registers. The neighbour inputs are not
-  registered at the pin.
-- The link ports have 640 ps of the 1.6 ns cycle on the chip side.
-- ``scan_in`` and ``scan_out`` are 48 chains. Chain 47 is on ``link_clk``,
-  the rest on ``core_clk``.
-- Supply comes from VDD and VSS bumps on a 50 um pitch, offset by 25 um,
-  landing on M9 over 16 um pads. M8 and M9 carry power only, and signals use
-  M1 to M7.
+The die is 975.024 x 487.620 um, with the core 1.08 um inside it on every
+side. It holds one row of eight tiles (110.16 x 74.25 um each) with 10 um
+channels, each tile's SRAM pair below it, and the spine above, with the
+state banks and the configuration engine at its centre.
+
+Signals are routed on M1 to M7. M8 and M9 carry power only. The abstract is
+written with every layer that the cluster uses blocked over the whole
+outline, so chip wires go around the cluster, never across it.
+
+Pins
+----
+
+Pins are 0.024 um wide and 0.5 um long, at the die edge. South pins stand
+0.48 um apart (ten M5 tracks), and east and west pins 0.192 um apart (four
+M4 tracks). There are no pins on the north edge. The positions below are
+those that ``scripts/place_pins_cluster.py`` wrote for cluster-place-14.
+
+====== ===== ================================================= ========================
+Edge   Layer Ports                                             Position (um)
+====== ===== ================================================= ========================
+south  M5    ``link_in_valid``, ``link_in_data``,              x 449.20 to 480.40
+             ``link_in_ready``
+south  M5    ``link_clk``, ``link_rst_n``, scan chains 46, 47  x 482.89 to 485.29
+south  M5    ``core_clk``                                      x 487.69
+south  M5    ``core_rst_n``, ``sched_start``, ``scan_en``,     x 489.76 to 496.48
+             scan chains 40 to 45
+south  M5    ``link_out_valid``, ``link_out_data``,            x 498.97 to 530.17
+             ``link_out_ready``
+south  M5    scan chains 5t to 5t+4                            under tile t
+west   M4    ``spill_west_in_*`` (valid, tag, data, ready)     y 198.54 to 212.75
+west   M4    ``spill_west_out_*`` (valid, tag, data, ready)    y 212.94 to 227.15
+east   M4    ``spill_east_in_*``                               y 198.54 to 212.75
+east   M4    ``spill_east_out_*``                              y 212.94 to 227.15
+====== ===== ================================================= ========================
+
+The ten scan pins of tile t sit under its centre, from x 65.00 to 69.32 um
+for tile 0 to x 905.68 to 910.00 um for tile 7.
+
+Note that with the clusters side by side at one height and orientation, a
+cluster's east outputs lie 14.4 um above its east neighbour's west inputs,
+so the chip's wires between two clusters must jog by that much.
+
+Supply and IR
+-------------
+
+VDD and VSS bumps each lie on a 50 um pitch, VSS offset by 25 um in x and y
+(``scripts/bumps.py``). On this die there are 200 VDD bumps, the first at
+(12.512, 18.810) um, and 171 VSS bumps, the first at (37.512, 43.810) um.
+Each bump lands on M9 over a 16 um square pad with four 1.6 um M9 straps
+under it. The M8 straps, 1.6 um wide every 10 um for each rail, are lined up
+with the bump rows. The IR analysis feeds each rail at twelve points on the
+M9 straps under each pad.
+
+Power at TT in the power-virus workload, on the routed top of cluster-route-4:
+
+======================================= ==================== ===============================
+Figure                                  Value                Run
+======================================= ==================== ===============================
+cluster, sustained                      229 mW               sign-off on cluster-route-4
+cluster at 1.25 times, the IR basis     286 mW               derived from the above
+tile standard cells, each of eight      12.31 mW             tile-eco-2
+top standard cells                      39.9 mW              cluster-route-4
+SRAMs, each 256x256 / each 256x64       5.00 to 5.04 mW /    ``make spa_cluster-sram-power``
+                                        2.55 to 2.61 mW      on cluster-route-4
+idle to sustained, standard cells       3.62% (top 8.22%,    ``make spa_cluster-idle-power``
+                                        tile 1.75%)          on cluster-route-4
+======================================= ==================== ===============================
+
+Idle is the bench's ``idle`` run: clocks running, every tile halted awaiting
+the host. From the figures above, its standard-cell power comes to about
+5.0 mW (top 3.3 mW, tiles 8 x 0.216 mW). SRAM power in idle was not
+measured. On the same top, 99.37% of the cluster's flops are behind a clock
+gate (``make metrics``).
+
+Static IR drop at 1.25 times the workload must stay within 3% per rail from
+the bump pads to the cells. It is shared out as 2.0% for the top and 0.4%
+for the tile at the workload's own power (2.4% in all). The drop of the
+package and of the chip above the pads is outside these figures and adds
+to them.
+
+===================================== ======= ============= ============= ================================
+Drop                                  Limit   VDD           VSS           Run
+===================================== ======= ============= ============= ================================
+tile, its pins to its cells           0.4%    0.228%        0.248%        tile-eco-2
+top, pads to tile pins and top cells  2.0%    3.43% (24 mV) 1.57%         sign-off on cluster-route-4
+both levels at 1.25 times the power   3%      4.29%         1.96%         ``make spa_cluster-ir-maps`` on
+                                                                          cluster-route-4
+===================================== ======= ============= ============= ================================
+
+So on the last routed top VSS leaves 1.04 points of the 3% unused, and VDD
+is 1.29 points over, with nothing left for the chip. The worst VDD drop sat
+at a root clock buffer beside the clock port, in the rows between the tiles
+and the instruction SRAMs. The delay chains there have been spread along the
+row since, and the figures on the final top are open.
+
+Clocks
+------
+
+``core_clk`` (800 MHz) and ``link_clk`` (625 MHz) enter at the south centre
+and are asynchronous. Both run at 100 MHz in scan shift. Port budgets count
+from the mean clock arrival at the cluster's registers, so the chip must
+balance each cluster's clock pin against its insertion. The hand-off timing
+models of cluster-route-4 gave a largest clock tree path of 846, 642 and
+534 ps at SS, TT and FF. Sign-off read a port-register skew of 117 ps at SS
+on that top against 62.5 ps, so the spread around the mean is open too.
+
+Neighbour spills
+----------------
+
+``spill_east_out_*`` of one cluster connects to ``spill_west_in_*`` of its
+east neighbour, and ``spill_west_out_*`` to the west neighbour's
+``spill_east_in_*``, with the readies crossed the same way. A spill is one
+cycle with ``valid`` high and has no flow control. The ready only says that
+the receiver's core domain is out of reset. A sender that sees it low drops
+the spill and sets ``neighbour_drop``. On a side with no neighbour,
+``spill_*_in_valid`` and ``spill_*_out_ready`` should be tied low, so that a
+spill sent that way is dropped and flagged.
+
+The compiler counts on four cycles from a step to the neighbour's state
+file, the limit that the specification allows, and the cluster uses all
+four:
+
+#. the sending tile's ``spill_out`` register,
+#. the east or west output register at the end of the sender's spine,
+#. the receiver's neighbour register at its spine centre, reached from the
+   pin without a register,
+#. the write into the receiver's state file.
+
+A spill from step n is therefore seen by step n+4 of the neighbour, as long
+as both clusters run in lockstep. The chip must add no register between
+clusters, and the path between them must close in one ``core_clk`` cycle.
+Each spill port has 560 ps outside the cluster, as an input or output delay
+against the mean ``core_clk`` arrival, and 0 ps for hold. The path between
+two clusters must be timed at the chip with both timing models and the clock
+skew between the clusters.
+
+Inside the cluster the inputs cross about half the row to the neighbour
+registers, and that path is not yet met on a routed top. After the rebuild's
+clock tree, 584 neighbour-register endpoints miss on placement parasitics
+(cluster-cts-8), and the global route that followed reads -4.1 ps over the
+whole top in the flow's own view, an estimate (cluster-grt-8).
+
+Schedule start, run and halt
+----------------------------
+
+``sched_start`` has a 560 ps input budget and must reach all twelve clusters
+in the same ``core_clk`` cycle. Every start, halt and single step takes place
+on the strobe, which keeps the clusters in lockstep. The host arms each
+cluster over its link and the chip then pulses the strobe once for all:
+
+- RUN with a step count N arms a run of N steps (0 runs until halted, 1 is
+  a single step). With the strobe high in cycle s, the first step is issued
+  in cycle s+3 and executes in s+5.
+- HALT arms a halt. With the strobe in cycle s, the last step is issued in
+  cycle s+2, and ``running`` falls in cycle s+11, once the last spill and
+  response have landed.
+- Control packets act when decoded, so a STATUS packet returned for a
+  STATUS_READ sent after RUN or HALT shows that the arm is in place.
+- A strobe with nothing armed, during a reset or during BIST does nothing,
+  and during BIST the arm is kept.
+
+Resets
+------
+
+``core_rst_n`` and ``link_rst_n`` are asynchronous at the pins and are
+synchronized in their own domain, the core reset through four stages, and
+each reaches the other domain through a synchronizer. The core reset is piped
+to every tile, so all tiles leave reset in the same cycle.
+
+================= ============================================================
+Reset             Effect
+================= ============================================================
+core alone        The sequencer halts with arming cleared, ``pc`` 0 and the
+                  length 256. Spills, requests, responses and vectors in
+                  flight are dropped. ``spill_*_in_ready`` are low, so the
+                  neighbours' spills into this cluster are dropped and
+                  flagged at the sender. ``link_in_ready`` is low until both
+                  domains are out of reset and the link FIFOs are flushed.
+                  State files and SRAM contents are kept, except after an
+                  interrupted BIST. ``core_reset_seen`` is set
+link alone        Both link FIFOs are flushed and packets still in the output
+                  FIFO are lost, with ``vector_drop`` set. ``link_in_ready``
+                  is low until both domains are out of reset and the flush is
+                  complete. An access already in the holding slot completes.
+                  The schedule keeps running. ``link_reset_seen`` is set
+================= ============================================================
+
+A cluster whose core was reset alone is halted at step 0 while its
+neighbours may still run, so the host must halt all twelve and start them at
+one strobe to bring it back into lockstep. The host's own link logic must be
+reset with ``link_rst_n``, because a packet cut by a link reset is dropped on
+both sides.
+
+Scan
+----
+
+``scan_en``, ``scan_in[47:0]`` and ``scan_out[47:0]`` serve 48 chains.
+Chains 5t to 5t+4 run through tile t, chains 40 to 46 hold the top's
+``core_clk`` flops and chain 47 its ``link_clk`` flops. No chain mixes the
+two clocks or holds more than 1,000 flops. ``scan_en`` is 0 in functional
+mode and opens every clock gate in shift. Scan ports have 2.0 ns in shift
+and 560 ps in functional mode. On the final netlists of cluster-route-4 and
+tile-eco-1 every chain shifts (``make spa_cluster-scan-sim``):
+
+=============== ====== ==========================
+Chains          Clock  Flops a chain
+=============== ====== ==========================
+0 to 39         core   473 to 476
+40 to 46        core   878 to 880
+47              link   672
+=============== ====== ==========================
+
+Only the reset synchronizer flops have an asynchronous reset, and they are
+on no chain.
+
+BIST
+----
+
+BIST_START (opcode 10) runs March C- on all 20 macros at once. It is an
+access, so it waits until the sequencer is halted. It takes 2,560 cycles and
+a few more for the pipeline, then sets ``bist_done`` (status bit 2). A failing
+read sets its macro's bit, 32 + 2c + h for half h of column c and 48 to 51
+for the state banks. ``bist_fail`` (bit 3) is their OR. Afterwards every
+macro holds zeros, so the schedules must be loaded again. During BIST the
+strobe is ignored and bank accesses wait.
+
+BIST passed on all 20 macros in sign-off's gate-level runs, on the
+synthesized and final netlists of cluster-route-4. The bench has no run with
+a faulty macro, so the fail bits are not yet shown by simulation.
 
 Host rules
 ----------
@@ -36,5 +252,26 @@ Host rules
 - Hold ``link_out_ready`` high while a schedule runs, and send at most
   4 + n/3 vectors to the host in any n consecutive steps. Vectors beyond that
   may be dropped, with ``vector_drop`` set.
+- Send an ENTRY_WRITE to a tile only while its neighbours send no spills to
+  it, as when they are halted too.
 - After a reset of either domain, read ``core_reset_seen`` and
   ``link_reset_seen`` and restart from a packet boundary.
+
+Open
+----
+
+- The cluster is not signed off. On cluster-route-4 sign-off found setup
+  -369.6 ps and hold -90.6 ps, 2,767 pins over the slew limit, port skew of
+  117 ps and VDD drop of 3.43%. Flat timing across both levels read -369.6 ps
+  setup and -110.3 ps hold at SS.
+- The current top has been routed globally (cluster-grt-8, -4.1 ps setup and
+  -7.7 ps hold in the flow's view) and its detailed route has not finished.
+- Power, IR, scan and gated-flop figures come from cluster-route-4, which
+  came before the neighbour registers lost their clock gate and before the
+  clock network changes. Each is open on the final top.
+- The four-state reset check leaves every tile's ``state_req_write``
+  unknown after reset when the SRAM models drive unknown data while idle.
+  No cluster port goes unknown.
+- The SRAM views are typical only, so SRAM timing and power are estimates.
+- The hand-off views were written once, from cluster-route-4, and will be
+  written again from the final top (Tailwind-SPA release 1.0 notes).

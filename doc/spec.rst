@@ -221,14 +221,72 @@ what its Liberty gives in the workload.
 Sizes
 -----
 
-========================= ============== ==========================================
-Figure                    Plan estimate  Measured (run records)
-========================= ============== ==========================================
-tile cells                26,000         27,767 at 12 entries (31,154 at 16), no buffers or ties
-top cells                 17,000         30,405, no buffers or ties
+The plan estimated 26,000 cells a tile and 17,000 at the top. Synthesis at
+``STATE_ENTRIES`` 12 gives 27,767 a tile, 6.8% over, and 32,770 at the top,
+nearly twice the estimate. The synthesized figures below replace the plan's,
+with the function unchanged. Cell counts leave out buffers, ties and macros.
+
+========================= ============== =======================================
+Figure                    Plan estimate  Corrected, from synthesis
+========================= ============== =======================================
+tile cells                26,000         27,767 (31,154 at 16 entries)
+top cells                 17,000         32,770
 tile die                  94 x 63 um     110.16 x 74.25 um
-top die                   846 x 423 um   975.0 x 487.6 um
-========================= ============== ==========================================
+top die                   846 x 423 um   975.024 x 487.620 um
+========================= ============== =======================================
+
+Both levels are synthesized with their hierarchy kept, so each cell is
+counted in the unit that holds it. The figures come from
+``python3 scripts/cell_breakdown.py`` on the synthesis netlist
+(``1_2_yosys.v``) of each level in the build of cluster-place-14 (RTL of
+6a027ab) and tile-route-3. The earlier top figure of 30,405 in the run
+records came from the netlist of 74b47c5 and counted the 28 macros as well.
+
+Top, by unit:
+
+=========================================== ========= ======= ====== ====== =========
+Unit                                        Instances Cells   Flops  Clock  Buffers
+                                                                     gates  and ties
+=========================================== ========= ======= ====== ====== =========
+staging registers, write ports, comparators 8         7,503   2,200  40     503
+destination registers beside the tiles      8         6,432   584    8      728
+neighbour registers at the spine centre     8         2,376   592    0      256
+east, west and host registers               3         2,566   233    3      291
+spill merge, input readies and flags        1         1,425   2      0      133
+state arbiter                               1         5,788   1,244  18     830
+link                                        1         4,880   1,623  22     455
+configuration engine                        1         242     84     2      170
+BIST engines                                9         882     144    9      144
+sequencer and PC replicas                   1 + 8     642     164    11     24
+core reset and top                          1         34      13     0      10
+total                                                 32,770  6,883  113    3,544
+=========================================== ========= ======= ====== ====== =========
+
+The staging row holds each column's 256-bit staging register, its SRAM write
+port and the BIST read comparators beside the SRAM read pins. The state
+arbiter holds the bank request and tile response registers, the arbitration
+and the state banks' BIST compare. The link holds both FIFOs, the framer,
+decoder, output packer, link output and status register.
+
+The spill network takes 12,799 cells, 39% of the top. Every destination
+register has its own AND-OR select over the eight tiles' spills, 70 bits
+wide, and the neighbour registers, which came after the plan (design review
+R-5), add eight more. The staging registers (23%), the state arbiter (18%)
+and the link with its configuration engine (16%) make up most of the rest.
+
+Tile, by unit:
+
+=========================================== ========= ======= ====== ====== =========
+Unit                                        Instances Cells   Flops  Clock  Buffers
+                                                                     gates  and ties
+=========================================== ========= ======= ====== ====== =========
+state files                                 16        8,784   1,536  192    688
+slices                                      16        13,542  0      0      1,200
+group lookahead                             2         114     2      0      12
+crossbar                                    1         3,568   160    16     689
+instruction register, port registers, gates 1         1,759   679    6      45
+total                                                 27,767  2,377  214    2,634
+=========================================== ========= ======= ====== ====== =========
 
 The tile outline follows from its synthesized cell area (3,565 um2 at 12
 entries) at the 56% final utilization, with room for scan, repair and the

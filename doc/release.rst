@@ -1,0 +1,102 @@
+Tailwind-SPA release 1.0 notes
+==============================
+
+Release 1.0 hands the Tailwind-SPA cluster to chip integration as one hard
+macro: eight tiles and the top, with its 20 SRAMs, in a 975.024 x
+487.620 um outline. These are the notes for that release, drafted ahead of
+it. Release 1.0 has not been made, and no run has yet met every target at
+both levels. The release will be built from the committed files by one whole
+``make signoff`` run, judged by ``signoff run signoff/spa_cluster.toml
+--release``, and these notes will then take that run's figures.
+
+Hand-off views
+--------------
+
+``make spa_cluster-handoff`` builds the top through routing and writes the
+views into ``build/spa_cluster/handoff/``. ``make spa_cluster-handoff-run
+HANDOFF_SOURCE=DIR`` writes them from the ``6_final`` files in DIR without
+building first. Each timing model is written in an OpenROAD session of its
+own, because with several corners loaded the fast model took the slow
+corner's clock-to-output.
+
+=================== ===================================== ==========================================
+View                File                                  Made from
+=================== ===================================== ==========================================
+GDS                 ``spa_cluster.gds``                   ``6_final.gds`` of the top, with the tile's
+                                                          own layout merged in (the fakerams have
+                                                          none)
+LEF abstract        ``spa_cluster.lef``                   ``6_final.odb``, every used layer blocked
+                                                          over the outline
+Liberty             ``spa_cluster_slow.lib`` (SS),        ``6_final.odb`` and ``6_final.spef``, with
+                    ``spa_cluster_typical.lib`` (TT),     the tile's model and the kit's cells at
+                    ``spa_cluster_fast.lib`` (FF)         each corner, and the typical fakeram
+                                                          Liberty at all three
+netlist             ``spa_cluster.v``                     ``6_final.v``
+SPEF                ``spa_cluster.spef``                  ``6_final.spef``
+SDC, functional     ``spa_cluster.func.sdc``              ``constraints/spa_cluster.func.sdc``
+SDC, scan shift     ``spa_cluster.shift.sdc``             ``constraints/spa_cluster.shift.sdc``
+SDC, timing models  ``spa_cluster.model.sdc``             the functional SDC without its driving
+                                                          cell, which the model would add to every
+                                                          arc
+=================== ===================================== ==========================================
+
+The IR and power reports and the workloads behind them are not copied by the
+hand-off target yet. That step is to be written. Until then they come from
+these files of the same build:
+
+=============================== ================================================================
+Report                          File
+=============================== ================================================================
+power and IR, sign-off's runs   ``build/signoff/spa_cluster/`` and ``build/signoff/spa_tile/``
+                                (``report.json`` and each tool's log)
+IR maps of both rails           ``build/spa_cluster/checks/ir_maps.rpt``, ``ir_VDD.png`` and
+                                ``ir_VSS.png`` (both levels at 1.25 times the power), and the
+                                tile's under ``build/spa_tile/checks/``
+sustained and idle power        ``build/spa_cluster/checks/power_sustained/``, ``power_idle/``
+                                and ``idle_power.rpt``, and the same for the tile
+SRAM power per macro            ``build/spa_cluster/checks/sram_power.rpt``
+=============================== ================================================================
+
+The workloads are runs of the self-checking bench (``tb/spa_cluster_tb.sv``).
+Sustained power comes from ``+test=workload``, the power virus in
+``tests/cases/workload.stim.hex``, over the steady window that the bench
+prints. Idle power comes from ``+test=idle``, with every tile halted
+awaiting the host.
+
+Known limits
+------------
+
+The figures below are from the last routed top, cluster-route-4, unless a
+line says otherwise. That top came before the neighbour registers lost their
+clock gate and before the clock network changes, so none of them is a
+figure of the release.
+
+- Setup misses by 369.6 ps at SS (894 endpoints, a state request register
+  to a state SRAM's write data) and hold by 90.6 ps at SS, TT and FF (a
+  tile's ``spill_out`` to its destination register).
+- 2,767 pins are over the 320 ps slew limit at SS, and one pin is over its
+  capacitance limit. The tree stage and global route now repair both.
+- Port-register skew is 117 ps at SS against 62.5 ps, and clock slew
+  281 ps at TT on 50 pins against 60 ps.
+- Static IR drop on VDD is 3.43% at the top against 2.0%, and 4.29% with the
+  tile's drop at 1.25 times the power against 3%. VSS passes (1.57% and
+  1.96%).
+- Flat timing across both levels misses by 369.6 ps for setup and 110.3 ps
+  for hold at SS, and by 99.4 ps for hold at FF.
+- The four-state reset check leaves every tile's ``state_req_write``
+  unknown after reset when the SRAM models drive unknown data while idle.
+  No cluster port goes unknown.
+- The top has no row yet in ``runs/signoff.csv``, which sign-off's record
+  check asks for.
+- The current top (cluster-grt-8) has been routed globally only, with
+  -4.1 ps setup and -7.7 ps hold in the flow's own view, an estimate.
+- The SRAM views are typical only, so SRAM timing carries 10% derates and
+  SRAM power is an estimate. The 256x64 macros draw 2.55 to 2.61 mW from
+  their Liberty alone, over the plan's 2 mW, and are counted at that figure.
+- The SDCs read ``/opt/signoff/sdc.tcl`` to count port budgets from the mean
+  clock arrival, so they do not read in a tool set without that file.
+- The bench has no run with a faulty macro, so the BIST fail bits are not
+  shown by simulation. Its other weaknesses are listed in the verification
+  note (Verification, section "Known weaknesses").
+- ``make signoff`` has not yet been run whole from a clean checkout. The
+  hand-off views were written once, from the files of cluster-route-4.
