@@ -19,6 +19,7 @@ module spa_cluster_tb;
   localparam logic [3:0] PKT_HALT         = 4'd7;
   localparam logic [3:0] PKT_STATUS_READ  = 4'd8;
   localparam logic [3:0] PKT_STATUS_CLEAR = 4'd9;
+  localparam logic [3:0] PKT_BIST_START   = 4'd10;
 
   // RESPONSE TYPES
   localparam logic [3:0] RSP_VECTOR    = 4'd1;
@@ -28,6 +29,8 @@ module spa_cluster_tb;
   // STATUS BITS
   localparam int RUNNING         = 0;
   localparam int ACCESS_PENDING  = 1;
+  localparam int BIST_DONE       = 2;
+  localparam int BIST_FAIL       = 3;
   localparam int VECTOR_DROP     = 7;
   localparam int NEIGHBOUR_DROP  = 8;
   localparam int CORE_RESET_SEEN = 9;
@@ -749,6 +752,7 @@ module spa_cluster_tb;
   // BRING-UP
   task automatic bring_up();
     int ticks;
+    check_in_ready_high = 1'b0;
     core_rst_n <= 1'b0;
     link_rst_n <= 1'b0;
     wait_core(12);
@@ -1782,23 +1786,157 @@ module spa_cluster_tb;
     check_flags("after idle", status, '0);
   endtask
 
+  // BIST WITH FAULTED MACROS
+  // The SRAM models take their faults from plusargs that carry the macro's
+  // number, which is its bit in bist_fail. Every faulted macro must raise its own
+  // bit and no other. Stuck-at and decoder faults are found by up r0 w1 or up r1
+  // w0. A coupling fault must have its aggressor below its victim, so that the
+  // aggressor's fall in down r1 w0 sets the victim after that element has read
+  // and cleared it, and only the final up r0 finds it.
+  localparam int MACROS = 20;
+
+  task automatic fault_masks(output logic [MACROS-1:0] early, output logic [MACROS-1:0] late);
+    string spec;
+    int aggressor;
+    int victim;
+    int position;
+    early = '0;
+    late = '0;
+    for (int n = 0; n < MACROS; n++) begin
+      if ($test$plusargs($sformatf("stuck%0d=", n)) || $test$plusargs($sformatf("decoder%0d=", n))) begin
+        early[n] = 1'b1;
+      end
+      if ($value$plusargs($sformatf("coupling%0d=%%s", n), spec)) begin
+        if ($sscanf(spec, "%d,%d,%d", aggressor, victim, position) != 3 || aggressor >= victim) begin
+          fail($sformatf("coupling%0d=%s must name an aggressor below its victim", n, spec));
+        end
+        late[n] = !early[n];
+      end
+    end
+  endtask
+
+  function automatic logic [63:0] bist_status(input logic done, input logic [MACROS-1:0] fails);
+    logic [63:0] status;
+    status = '0;
+    status[51:32] = fails;
+    status[BIST_FAIL] = |fails;
+    status[BIST_DONE] = done;
+    return status;
+  endfunction
+
+  task automatic check_bist(input string where, input logic [63:0] status, input logic [63:0] expected);
+    if (status != expected) begin
+      fail($sformatf("%s: status %016h, expected %016h (bist_fail %05h, expected %05h)", where, status,
+                     expected, status[51:32], expected[51:32]));
+    end
+  endtask
+
+  task automatic wait_until(input longint cycle);
+    while (core_cycle < cycle) begin
+      @(core_tick);
+    end
+  endtask
+
+  // Cycles count from the core cycle in which the BIST_START beat has been
+  // taken. The STATUS_READ of each check has about the same link and decode
+  // delay, so the checks fall within a few cycles of the March steps named.
+  task automatic test_bist_faults();
+    logic [63:0] status;
+    logic [MACROS-1:0] early;
+    logic [MACROS-1:0] late;
+    longint start;
+    fault_masks(early, late);
+    if ((early | late) == '0) begin
+      fail("no macro is faulted");
+    end
+    bring_up();
+    clear_status();
+
+    // The second BIST must clear the first one's flags and done at its start.
+    for (int pass = 1; pass <= 2; pass++) begin
+      send(command(PKT_BIST_START));
+      wait_host_idle();
+      start = core_cycle;
+
+      // up w0, nothing read yet
+      wait_until(start + 60);
+      read_status(status);
+      check_bist($sformatf("BIST %0d, first element", pass), status, bist_status(1'b0, '0));
+
+      // early in down r0 w1
+      wait_until(start + 1350);
+      read_status(status);
+      check_bist($sformatf("BIST %0d, fourth element", pass), status, bist_status(1'b0, early));
+
+      // down r1 w0 has read every address above 11
+      wait_until(start + 2290);
+      read_status(status);
+      check_bist($sformatf("BIST %0d, end of the fifth element", pass), status, bist_status(1'b0, early));
+
+      // 2,560 accesses, so not done yet
+      wait_until(start + 2520);
+      read_status(status);
+      if (status[BIST_DONE] || (status[51:32] & ~late) != early) begin
+        fail($sformatf("BIST %0d, last element: status %016h", pass, status));
+      end
+
+      wait_until(start + 2620);
+      read_status(status);
+      check_bist($sformatf("BIST %0d, done", pass), status, bist_status(1'b1, early | late));
+    end
+  endtask
+
   // RUN SELECTION
+  // A run can chain tests, separated by commas, each from its own reset.
+  function automatic real test_watchdog(input string name);
+    case (name)
+      "workload": return 30000.0;
+      "bist":     return 40000.0;
+      default:    return 20000.0;
+    endcase
+  endfunction
+
+  task automatic run_test(input string name, input logic chained);
+    $display("test %s, core_clk %0.3f ns", name, core_period_ns);
+    case (name)
+      "workload", "arith", "spills", "banks", "control", "bist": begin
+        if (chained) begin
+          fail({"case ", name, " cannot be chained"});
+        end else begin
+          play_case(name);
+        end
+      end
+      "latency":     test_latency();
+      "neighbour":   test_neighbour();
+      "output":      test_output();
+      "core_reset":  test_core_reset();
+      "link_reset":  test_link_reset();
+      "idle":        test_idle();
+      "bist_faults": test_bist_faults();
+      default:       fail({"unknown test ", name});
+    endcase
+  endtask
+
   initial begin
+    string tests [$];
+    int first;
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("period_ns=%f", core_period_ns));
     trace = $test$plusargs("trace");
-    watchdog_ns = (test_name == "workload") ? 30000.0 : (test_name == "bist") ? 40000.0 : 20000.0;
-    $display("test %s, core_clk %0.3f ns", test_name, core_period_ns);
-    case (test_name)
-      "workload", "arith", "spills", "banks", "control", "bist": play_case(test_name);
-      "latency":    test_latency();
-      "neighbour":  test_neighbour();
-      "output":     test_output();
-      "core_reset": test_core_reset();
-      "link_reset": test_link_reset();
-      "idle":       test_idle();
-      default:      fail({"unknown test ", test_name});
-    endcase
+    first = 0;
+    for (int i = 0; i <= test_name.len(); i++) begin
+      if (i == test_name.len() || test_name[i] == ",") begin
+        tests.push_back(test_name.substr(first, i - 1));
+        first = i + 1;
+      end
+    end
+    watchdog_ns = 0.0;
+    foreach (tests[i]) begin
+      watchdog_ns += test_watchdog(tests[i]);
+    end
+    foreach (tests[i]) begin
+      run_test(tests[i], tests.size() > 1);
+    end
     finish_run();
   end
 
