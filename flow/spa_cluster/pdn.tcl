@@ -41,11 +41,17 @@ add_pdn_connect -grid cluster -layers {M8 M9} -cut_pitch {0.114 0.114}
 
 # SRAMS
 # The core grid's M5 straps cross the SRAMs and land on their M4 rails.
+# The rows beside an SRAM's north and south edges start 1.08 um from it. A
+# halo of 1 um there lets the core grid stack M2 to M5 on their rails, which
+# with 2 um were fed only from the SRAM's ends and gave the top's worst drop.
+# The pin edges keep 2 um.
 define_pdn_grid -name sram -voltage_domains CORE -macro -cells {fakeram7_256x256 fakeram_256x64} \
-  -halo {2.0 2.0 2.0 2.0}
+  -halo {2.0 1.0 2.0 1.0}
 add_pdn_connect -grid sram -layers {M4 M5}
 
 # TILES
 # Each tile's supply pins are its M6 straps, joined from the M7 straps above.
-define_pdn_grid -name tile -voltage_domains CORE -macro -cells spa_tile -halo {1.0 1.0 1.0 1.0}
+# The south halo of 0.5 um lets the M5 straps reach the top rail of the
+# band under the tile, which had no stack with 1 um.
+define_pdn_grid -name tile -voltage_domains CORE -macro -cells spa_tile -halo {1.0 0.5 1.0 1.0}
 add_pdn_connect -grid tile -layers {M6 M7} -cut_pitch {0.078 0.078}
