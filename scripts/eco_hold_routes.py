@@ -19,7 +19,13 @@ def hold(block, changed):
             continue
         if net.getName() in changed:
             continue
+        # A net without a wire (an unread input) is held as it is, or the
+        # router gives its pin a stub.
         wire = net.getWire()
+        net.setSpecial()
+        net.clearGuides()
+        net.clearTracks()
+        held += 1
         if wire is None:
             continue
         special = odb.dbSWire_create(net, "ROUTED")
@@ -35,10 +41,6 @@ def hold(block, changed):
                 else:
                     odb.dbSBox_create(special, box.getTechLayer(), box.xMin(), box.yMin(),
                                       box.xMax(), box.yMax(), "NONE")
-        net.setSpecial()
-        net.clearGuides()
-        net.clearTracks()
-        held += 1
     return held
 
 
