@@ -80,6 +80,14 @@ proc hold_clock_nets {held} {
   return $count
 }
 
+# Every clock pin that the tree ends on. OpenSTA counts the macros among the
+# registers but no clock gate, and a gate at the west edge that shared a leaf
+# net with two others saw 105.6 ps at TT in a tree-stage trial.
+proc clock_sink_pins {} {
+  set gates [get_cells -hierarchical -quiet -filter "ref_name =~ ICG*" *]
+  return [concat [all_registers -clock_pins] [get_pins -quiet -of_objects $gates -filter "lib_pin_name == CLK"]]
+}
+
 # CLOCK PIN SLEW
 # Sign-off holds clock pins to 60 ps at the typical corner, about 10 to 20%
 # below the slow corner's slew. In cluster-trial-cts-1, 50 pins were over it:
@@ -93,7 +101,7 @@ proc repair_clock_slew {{limit 55.0} {rounds 3}} {
     estimate_parasitics -placement
     set drivers [dict create]
     set over 0
-    foreach pin [all_registers -clock_pins] {
+    foreach pin [clock_sink_pins] {
       set slew [get_property $pin slew_max]
       if {$slew <= $limit} continue
       incr over
@@ -121,10 +129,14 @@ proc repair_clock_slew {{limit 55.0} {rounds 3}} {
 
   # A long net stays over the limit with the largest buffer. Its pins over
   # the limit move to a copy of the driver, placed at their centre and fed
-  # from the driver's own input, so that they keep the driver's level.
+  # from the driver's own input, so that they keep the driver's level. Where
+  # the pins lie more than 40 um from the driver, as the clock gates on the
+  # tree's leaf nets along the spine do, that input's wire would reach them
+  # too (365 ps of slew at a copy's input in a tree-stage trial), so the copy
+  # hangs on the driver's output instead and repeats it.
   estimate_parasitics -placement
   set far [dict create]
-  foreach pin [all_registers -clock_pins] {
+  foreach pin [clock_sink_pins] {
     if {[get_property $pin slew_max] <= $limit} continue
     set iterm [sta::sta_to_db_pin $pin]
     foreach candidate [[$iterm getNet] getITerms] {
@@ -143,7 +155,11 @@ proc repair_clock_slew {{limit 55.0} {rounds 3}} {
       set y [expr {$y + ([$box yMin] + [$box yMax]) / 2.0 / [llength $sinks]}]
     }
     regsub -all {[^A-Za-z0-9]+} [$driver getName] _ label
-    set net [clock_buffer clock_split_${call}_$label [[$driver findITerm A] getNet] $x $y [$driver getMaster]]
+    set box [$driver getBBox]
+    set reach [expr {abs($x - [$box xMin]) + abs($y - [$box yMin])}]
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    set feed [$driver findITerm [expr {$reach > 40.0 * $dbu ? "Y" : "A"}]]
+    set net [clock_buffer clock_split_${call}_$label [$feed getNet] $x $y [$driver getMaster]]
     foreach sink $sinks {
       $sink disconnect
       $sink connect $net

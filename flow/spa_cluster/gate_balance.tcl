@@ -30,8 +30,9 @@ if {$::pad_master == "NULL"} {
 
 # The branch of a register's clock pin: up through buffers and inverters to
 # the clock gate that drives it, or, under no gate, the tree's buffer
-# nearest to it (repair's buffers on clock nets, such as wire* and
-# max_length*, stand above and below the tree's and are passed). Returns
+# nearest to it, or the copy of it that the slew repair made (repair's
+# buffers on clock nets, such as wire* and max_length*, stand above and below
+# the tree's and are passed). Returns
 # {gate inst}, {leaf inst} or {} for a clock other than core_clk and for a
 # register under none of the tree's buffers.
 proc branch_of {iterm} {
@@ -61,7 +62,7 @@ proc branch_of {iterm} {
     if {![string match BUF* $master] && ![string match INV* $master]} {
       error "gate_balance: [$inst getName] ($master) drives a clock net"
     }
-    if {$leaf == "" && [string match clkbuf_* [$inst getName]]} {
+    if {$leaf == "" && ([string match clkbuf_* [$inst getName]] || [string match clock_split_* [$inst getName]])} {
       set leaf $inst
     }
     set net [[$inst findITerm A] getNet]

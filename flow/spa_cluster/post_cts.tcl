@@ -1,11 +1,50 @@
 source [file dirname [info script]]/clock_buffers.tcl
+set block [ord::get_db_block]
+
+# TREE BUILDER DELAY BUFFERS
+# The tree builder delays each gated branch and the register tree to its own
+# estimate of the slowest gated path: 114 delay buffers in cluster-cts-8,
+# about 200 ps on every path of core_clk, which left the branches 619 to
+# 862 ps apart. The balance below does that work again from the timer's
+# arrivals, so the builder's buffers are taken out first and each branch is
+# delayed once. -delay_buffer_derate 0 does not stop the builder from
+# inserting them.
+set delay_buffers {}
+foreach inst [$block getInsts] {
+  if {[string match delaybuf_* [$inst getName]] && ![string match *link_clk* [$inst getName]]} {
+    lappend delay_buffers $inst
+  }
+}
+foreach inst $delay_buffers {
+  set input [[$inst findITerm A] getNet]
+  set output [[$inst findITerm Y] getNet]
+  foreach iterm [$output getITerms] {
+    if {[$iterm getInst] == $inst} continue
+    $iterm disconnect
+    $iterm connect $input
+  }
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $output
+}
+puts "Tree builder delay buffers taken out: [llength $delay_buffers]"
+
+# The builder's first delay buffer stood beside the port and kept the wire to
+# the tree's roots, 107 um north, off the port. A BUFx16f takes its place.
+set port [$block findBTerm core_clk]
+set port_box [[lindex [$port getBPins] 0] getBBox]
+set root_master [[ord::get_db] findMaster BUFx16f_ASAP7_75t_L]
+set index 0
+foreach iterm [[$port getNet] getITerms] {
+  buffer_before $iterm 1 top_clock_root_$index [expr {([$port_box xMin] + [$port_box xMax]) / 2}] \
+    [expr {[[$block getCoreArea] yMin] + round(18.0 * [$block getDbUnitsPerMicron])}] $root_master
+  incr index
+}
 
 # SRAM CLOCK PINS
 # Each SRAM gets a buffer beside its clock pin, fed from the nearest of the
 # tree's buffers that repeat its own clock net. Hung on the nearest leaf net
 # itself, a state SRAM sat 123 um of wire from the leaf's driver, and its
 # clock pin saw 376 ps of slew and an arrival 170 ps after the registers.
-set block [ord::get_db_block]
 set sram_master [[ord::get_db] findMaster BUFx8_ASAP7_75t_L]
 proc pin_centre {iterm} {
   set box [$iterm getBBox]
@@ -62,6 +101,30 @@ foreach entry $::sram_clocks {
   $pin connect $local
   puts "SRAM clock: $name on [$best getName], [expr {$best_distance / 1000.0}] um from its driver"
 }
+
+# CLOCK GATES
+# The gates stand near the tree's root, often some hundreds of um from the
+# registers that they gate. In a tree-stage trial 7 of core_clk's 103 gates
+# missed enable setup by up to 65.5 ps at SS: the synthesized ICGx1 in RVT
+# took 81 ps of setup and up to 145 ps to drive its branch. Each gate of
+# core_clk is taken to ICGx4 in LVT where it stands. Its setup falls to about
+# 60 ps, and the balance below puts what the gate no longer takes ahead of
+# it, so the enable gains that too.
+set gate_master [[ord::get_db] findMaster ICGx4_ASAP7_75t_L]
+set gates 0
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} continue
+  if {[clock_source [[$inst findITerm CLK] getNet]] != "core_clk"} continue
+  $inst swapMaster $gate_master
+  incr gates
+}
+puts "Clock gates of core_clk taken to ICGx4_ASAP7_75t_L: $gates"
+
+# The builder's leaf nets are repaired for slew before the balance, so that
+# the balance sees their final delay. Without the builder's delay buffers,
+# a gate at the west edge shared a leaf net with two others 200 um apart.
+estimate_clock_arrivals
+repair_clock_slew
 
 source [file dirname [info script]]/gate_balance.tcl
 source [file dirname [info script]]/tile_clock.tcl

@@ -5,10 +5,18 @@
 # channel to the tile's pin. The trunk is then balanced so that each tile's
 # registers, which see the tile's own insertion after its pin, are clocked
 # with the top's registers.
+#
+# The tile is the top's longest branch: its pin at the row's ends is some
+# 540 um of wire from the port, and its own insertion comes on top, so every
+# other branch is delayed to match it. The trunk is built from BUFx16f, which
+# took the end tiles' pins from 412 to 366 ps at SS on the tree of
+# cluster-cts-8 against BUFx12. The delays ahead of the pins and of the top's
+# tree stay BUFx12, whose step the balance below assumes.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]
-set ::trunk_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
+set ::trunk_master [[ord::get_db] findMaster BUFx16f_ASAP7_75t_L]
+set ::delay_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
 set trunk_y [expr {[$core yMin] + round(12.0 * $dbu)}]
 
 proc trunk_buffer {name input x y} {
@@ -93,7 +101,9 @@ proc tile_insertion {} {
 }
 
 set insertion [tile_insertion]
-set step 22.0
+# A BUFx12 in a chain adds 24 ps at SS. Pads are rounded down, so that a
+# tile never ends up late and the top's root is not delayed for it again.
+set step 24.0
 for {set round 0} {$round < 3} {incr round} {
   set mean [register_mean]
   set target [expr {$mean - $insertion}]
@@ -113,7 +123,7 @@ for {set round 0} {$round < 3} {incr round} {
     foreach iterm [$port_net getITerms] {
       if {[[$iterm getInst] getName] != "tile_clock_root"} {
         buffer_before $iterm $root_buffers tile_clock_delay_${round}_$index $port_x [expr {$trunk_y + round(6.0 * $dbu)}] \
-          $::trunk_master
+          $::delay_master
         incr index
       }
     }
@@ -127,11 +137,11 @@ for {set round 0} {$round < 3} {incr round} {
     lassign $leg inst x y
     set pin [$inst findITerm core_clk]
     set early [expr {$target - [latest_rise [get_pins [$inst getName]/core_clk]]}]
-    set pads [expr {int(round($early / $step))}]
+    set pads [expr {int(floor($early / $step))}]
     if {$pads > 0} {
       regsub -all {[^A-Za-z0-9]+} [$inst getName] _ label
       buffer_before $pin $pads tile_clock_pad_${round}_$label $x [expr {[[$pin getBBox] yMin] - round(8.0 * $dbu)}] \
-        $::trunk_master
+        $::delay_master
       incr padded $pads
     }
   }
