@@ -257,6 +257,76 @@ Host rules
 - After a reset of either domain, read ``core_reset_seen`` and
   ``link_reset_seen`` and restart from a packet boundary.
 
+Reading back the views
+----------------------
+
+``make spa_cluster-handoff-check`` reads the hand-off views back as the chip
+team will (``scripts/handoff_readback.py`` and
+``flow/spa_cluster/handoff_readback.tcl``):
+
+- The abstract is compared with the GDS. The outline must equal the GDS die
+  area and hold all of its geometry, and every pin shape of the LEF must equal
+  a GDS pin shape on the same layer that carries the pin's own label, to the
+  GDS database unit.
+- The abstract and the SS timing model must have the same signal pins, with
+  the same directions.
+- The setup, hold and clock-to-output arcs of named ports are read from the
+  SS model and measured again in an OpenROAD session on the hand-off netlist,
+  SPEF and SDC at SS. By default these are ``link_in_valid``,
+  ``link_in_data[0]``, ``spill_east_in_valid`` and ``spill_west_in_data[0]``,
+  and the outputs of the same names.
+
+The session measures each arc as the model counts it. An input arc is the
+worst over every register that the port reaches, less the clock latency at
+that register, and a clock-to-output arc is read at the SDC's load plus the
+capacitance that the model gives the pin. ``write_timing_model`` leaves out
+the SDC's driving cells and its OCV derates, so the session does too, and
+each arc must then agree with the model within 0.5 ps or 1%, whichever is
+larger. The same arcs with the driving cells and 5% OCV, as the block's own
+sign-off sees them, are printed alongside and not judged.
+``make spa_cluster-handoff-check-bad`` must see the check fail on an abstract
+with one pin moved by 0.2 um, on a missing GDS, and on the TT model given in
+place of the SS one.
+
+The cluster's readback has not run, because the routed top is being rebuilt.
+We ran the same check on the tile's views of tile-functional-eco-2
+(``spa_tile.lef`` and ``spa_tile_slow.lib`` from the views stage, with the
+tile's ``6_final`` GDS, netlist and SPEF), for the inputs ``spill_in_valid``,
+``spill_in_data[0]``, ``spill_in_tag[0]``, ``state_rsp_valid``,
+``state_rsp_data[0]`` and ``instr_word[0]`` and the outputs
+``spill_out_valid``, ``spill_out_data[0]``, ``spill_out_tag[0]``,
+``state_req_valid`` and ``state_req_data[0]``. It passed, and the bad inputs
+failed as they must, the moved pin by its name.
+
+=============================== ==============================================
+Item                            Tile, tile-functional-eco-2
+=============================== ==============================================
+outline                         110.16 x 74.25 um in the LEF, the GDS die
+                                area and the GDS geometry
+pin shapes                      817 pins with 847 shapes on M5 and M6, each
+                                equal to a GDS pin shape with its own label
+signal pins of the SS model     815, the abstract's, with its directions
+setup and hold arcs, 24         within 0.001 ps of the session
+clock-to-output arcs, 10        0.36 to 1.16 ps under the session
+sign-off conditions, for        setup 1.2 to 39.5 ps, hold 32.0 to 47.1 ps
+reference                       and clock-to-output 47.6 to 50.0 ps over the
+                                model
+=============================== ==============================================
+
+What this means for the chip:
+
+- The models carry neither OCV nor input drive, so the chip must time the
+  clusters with its own derates and drivers. On the tile, the block's own 5%
+  OCV and driving cells add 32 to 50 ps to the hold and clock-to-output arcs.
+- The net inside the block is lumped into the output pin's capacitance
+  (0.13 to 1.68 fF on the tile's compared outputs), and the chip's load must
+  be read with it added, as timing tools do.
+- ``VDD`` and ``VSS`` are plain input pins in the models, while the abstract
+  gives them as POWER and GROUND.
+- The models are written with ``scan_en`` free, as the flow leaves it, and
+  not held at 0 as sign-off holds it. On the compared arcs the sign-off
+  figures were the same either way.
+
 Open
 ----
 

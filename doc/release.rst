@@ -40,9 +40,14 @@ SDC, timing models  ``spa_cluster.model.sdc``             the functional SDC wit
                                                           arc
 =================== ===================================== ==========================================
 
-The IR and power reports and the workloads behind them are not copied by the
-hand-off target yet. That step is to be written. Until then they come from
-these files of the same build:
+The hand-off target also copies the IR and power reports into ``ir/`` and
+``power/`` of the hand-off folder: the IR maps and their report at both
+levels, the ``report.json`` of each sign-off and power run, and the cluster's
+idle and SRAM power reports, which count the tiles too. The activity of each
+workload goes into ``workload/``, and ``workload.txt`` names the bench run
+behind each report, with its plusargs, window, power and activity file. The
+tools' logs are not copied. The target fails when any of these is missing.
+They are copied from these files of the same build:
 
 =============================== ================================================================
 Report                          File

@@ -170,11 +170,33 @@ handoff_srams = $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram7_256x256.lib \
 # -run target writes the views from it without building the top first.
 HANDOFF_SOURCE ?= $(spa_cluster_results)
 
+# The IR maps, power reports and workloads come from the checks of make
+# signoff (power.mk, under POWER_CHECKS_HOME) and, for the runs behind the
+# IR maps, from sign-off's own folders under HANDOFF_SIGNOFF.
+HANDOFF_SIGNOFF ?= $(BUILD)/signoff
+handoff_levels := spa_cluster spa_tile
+handoff_runs = $(foreach level,$(handoff_levels),$(HANDOFF_SIGNOFF)/$(level) \
+  $(call power_checks,$(level))/power_sustained $(call power_checks,$(level))/power_idle)
+handoff_inputs = $(addprefix $(HANDOFF_SOURCE)/,6_final.gds 6_final.v 6_final.spef 6_final.odb) \
+  $(foreach level,$(handoff_levels),$(addprefix $(call power_checks,$(level))/,ir_maps.rpt ir_VDD.png ir_VSS.png)) \
+  $(addprefix $(call power_checks,spa_cluster)/,idle_power.rpt sram_power.rpt) \
+  $(foreach run,$(handoff_runs),$(addprefix $(run)/,report.json activity/run.log.cmd activity/activity.tcl))
+
 .PHONY: spa_cluster-handoff spa_cluster-handoff-run
 spa_cluster-handoff: spa_cluster-final
 	$(MAKE) --no-print-directory spa_cluster-handoff-run
 
 spa_cluster-handoff-run:
+	missing=0; \
+	for file in $(handoff_inputs); do \
+	  if [ ! -e $$file ]; then echo "hand-off: $$file is missing"; missing=1; fi; \
+	done; \
+	if [ $$missing = 1 ]; then \
+	  echo "hand-off: the views come from HANDOFF_SOURCE, the IR maps from make spa_tile-ir-maps and" \
+	    "spa_cluster-ir-maps on sign-off's runs in HANDOFF_SIGNOFF, and the power reports from make" \
+	    "spa_cluster-idle-power and spa_cluster-sram-power"; \
+	  exit 1; \
+	fi
 	$(call spa_cluster_orfs,vars)
 	mkdir -p $(spa_cluster_handoff)
 	cp $(HANDOFF_SOURCE)/6_final.gds $(spa_cluster_handoff)/spa_cluster.gds
@@ -197,4 +219,46 @@ spa_cluster-handoff-run:
 	    $(OPENROAD) -no_init -exit -threads $(NUM_CORES) \
 	      -log $(spa_cluster_handoff)/spa_cluster_$$corner.log flow/spa_cluster/handoff_views.tcl; \
 	done
-	ls -l $(spa_cluster_handoff)
+
+# IR AND POWER REPORTS
+	rm -rf $(spa_cluster_handoff)/ir $(spa_cluster_handoff)/power $(spa_cluster_handoff)/workload
+	mkdir -p $(spa_cluster_handoff)/ir $(spa_cluster_handoff)/power $(spa_cluster_handoff)/workload
+	for level in $(handoff_levels); do \
+	  cp $(HANDOFF_SIGNOFF)/$$level/report.json $(spa_cluster_handoff)/ir/$$level.signoff.json; \
+	  for file in ir_maps.rpt ir_VDD.png ir_VSS.png; do \
+	    cp $(call power_checks,$$level)/$$file $(spa_cluster_handoff)/ir/$$level.$$file; \
+	  done; \
+	  for run in sustained idle; do \
+	    cp $(call power_checks,$$level)/power_$$run/report.json $(spa_cluster_handoff)/power/$$level.$$run.json; \
+	  done; \
+	done
+	cp $(call power_checks,spa_cluster)/idle_power.rpt $(spa_cluster_handoff)/power/spa_cluster.idle_power.rpt
+	cp $(call power_checks,spa_cluster)/sram_power.rpt $(spa_cluster_handoff)/power/spa_cluster.sram_power.rpt
+
+# WORKLOADS
+	{ echo "Workloads of the IR and power reports in ir/ and power/. Each is a run of the self-checking bench"; \
+	  echo "tb/spa_cluster_tb.sv on the final netlists, as sign-off's power step runs it, with the tile's"; \
+	  echo "activity taken from one tile instance (the bench section of designs/spa_tile.json). Power is"; \
+	  echo "averaged over the window. The IR maps come from the ir run, power/LEVEL.sustained.json and"; \
+	  echo "power/LEVEL.idle.json from the other two, and idle_power.rpt and sram_power.rpt read those."; \
+	  for level in $(handoff_levels); do \
+	    for run in ir sustained idle; do \
+	      case $$run in \
+	        ir) folder=$(HANDOFF_SIGNOFF)/$$level ;; \
+	        *) folder=$(call power_checks,$$level)/power_$$run ;; \
+	      esac; \
+	      plusargs=$$(sed -e 's|^.*/bench ||' -e 's| +so_[a-z_]*=[^ ]*||g' $$folder/activity/run.log.cmd); \
+	      window=$$(grep -o 'counted from [0-9.]* to [0-9.]* ns' $$folder/report.json) || \
+	        { echo "hand-off: $$folder/report.json gives no activity window" >&2; exit 1; }; \
+	      power=$$(grep -o '[0-9.]* mW on the run [^"]*' $$folder/report.json) || \
+	        { echo "hand-off: $$folder/report.json gives no total power" >&2; exit 1; }; \
+	      gzip -c $$folder/activity/activity.tcl > $(spa_cluster_handoff)/workload/$$level.$$run.activity.tcl.gz; \
+	      echo; \
+	      echo "$$level, $$run run ($$folder)"; \
+	      echo "  plusargs  $$plusargs"; \
+	      echo "  window    $${window#counted }"; \
+	      echo "  power     $$power"; \
+	      echo "  activity  workload/$$level.$$run.activity.tcl.gz"; \
+	    done; \
+	  done; } > $(spa_cluster_handoff)/workload.txt
+	ls -lR $(spa_cluster_handoff)
