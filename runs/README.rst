@@ -442,6 +442,96 @@ commit whose files made the run.
      - detailed route running
      - not read
      - 8534438
+   * - tile-functional-eco-1
+     - spa_tile
+     - functional ECO on tile-eco-2 (one AND2 ahead of state_req_write, three nets routed), sign-off
+     - +3.9 core (sign-off)
+     - 0
+     - +12.7 (sign-off)
+     - 0
+     - routing: 1 corner spacing on M4
+     - 4,266
+     - 840146d
+   * - tile-functional-eco-2
+     - spa_tile
+     - as -1, changed nets on M2 and M3 only, sign-off
+     - +3.9 core (sign-off)
+     - 0
+     - +12.7 (sign-off)
+     - 0
+     - routing and drc: stubs on the reserved inputs
+     - 4,266
+     - 840146d, with the M2 and M3 layers of dfc6f95
+   * - tile-functional-eco-3
+     - spa_tile
+     - as -2, nets without a wire held too, sign-off: SIGNOFF PASS
+     - +3.9 core (sign-off)
+     - 0
+     - +12.7 (sign-off)
+     - 0
+     - 0 (sign-off drc)
+     - 4,266
+     - dfc6f95
+   * - cluster-place-15
+     - spa_cluster
+     - place, the tile's functional ECO views, SRAM and tile halos of the new grid
+     - -6.7 core (sign-off view)
+     - -0.200
+     - not read
+     - not run
+     - not run
+     - not read
+     - eb21dbe
+   * - cluster-trial-cts-5
+     - spa_cluster
+     - clock tree on a copy of cluster-place-14: builder delay buffers out, BUFx16f tile trunk
+     - -78.6 core (sign-off view, placement parasitics)
+     - -29.9 (sign-off view)
+     - +17.9 SS, +1.8 FF (sign-off view)
+     - not run
+     - not run
+     - not read
+     - scratch hooks on 8534438
+   * - cluster-trial-cts-6
+     - spa_cluster
+     - as -5, root buffer at the port, tile pads rounded down
+     - -93.9 core (sign-off view)
+     - -22.5 (sign-off view)
+     - +13.5 SS, -1.1 FF (sign-off view)
+     - not run
+     - not run
+     - not read
+     - scratch hooks on 8534438
+   * - cluster-trial-cts-7
+     - spa_cluster
+     - as -6, gate CLK pins in the slew repair, ICGx4 LVT gates
+     - -83.3 core (sign-off view)
+     - -22.7 (sign-off view)
+     - +12.4 SS, +2.0 FF (sign-off view)
+     - not run
+     - not run
+     - not read
+     - scratch hooks on 8534438
+   * - cluster-trial-cts-8
+     - spa_cluster
+     - as -7, tiles balanced to the mean
+     - -99.4 core (sign-off view)
+     - -25.3 (sign-off view)
+     - +12.2 SS, +0.5 FF (sign-off view)
+     - not run
+     - not run
+     - not read
+     - scratch hooks on 8534438
+   * - cluster-cts-9
+     - spa_cluster
+     - clock tree of cluster-place-15 with trial 7's hooks and the slew copy fed from the driver's output
+     - -70.0 core (sign-off view, placement parasitics)
+     - -26.4 (sign-off view)
+     - +21.5 SS, +4.6 FF (sign-off view)
+     - not run
+     - not run
+     - not read
+     - 6c850c5
 
 Records:
 
@@ -462,3 +552,9 @@ Records:
 - ``host-guide-and-global-route.rst``: the host register guided into the
   spine's upper part, and the global route's passes, layer adjustments and
   resistance-aware layers tried on trial builds of the top.
+- ``tile-functional-eco.rst``: the reset of ``state_req_write`` as a patch
+  and a scripted functional ECO on the routed tile, routed with every other
+  net held.
+- ``clock-insertion-and-grid.rst``: why the top's clock insertion was about
+  800 ps, the tree changes tried, and the grid halos that left the rails
+  under the tiles and beside the SRAMs without via stacks.

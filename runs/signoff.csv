@@ -14,3 +14,18 @@ spa_tile,setup_slack_ns,0.003871
 spa_tile,synth_cells,30401
 spa_tile,timed_endpoints,10252
 spa_tile,wire_length_um,232562
+spa_tile_eco,bench_slice_ops_per_cycle,128
+spa_tile_eco,bench_steady_end_ns,4776.25
+spa_tile_eco,bench_steady_start_ns,3496.25
+spa_tile_eco,cell_area_um2,4265.6
+spa_tile_eco,core_area_um2,7785.72
+spa_tile_eco,die_area_um2,8179.38
+spa_tile_eco,excepted_endpoints,0
+spa_tile_eco,exceptions,2
+spa_tile_eco,hold_slack_ns,0.012686
+spa_tile_eco,period_ns,1.25
+spa_tile_eco,power_mw,12.3105
+spa_tile_eco,setup_slack_ns,0.003886
+spa_tile_eco,synth_cells,30524
+spa_tile_eco,timed_endpoints,10252
+spa_tile_eco,wire_length_um,232577
