@@ -532,6 +532,26 @@ commit whose files made the run.
      - not run
      - not read
      - 6c850c5
+   * - cluster-route-5
+     - spa_cluster
+     - detailed route of cluster-grt-8, ten passes in 4 h 57 min, GDS; the verdict was cut off by the loss of the machine
+     - not read
+     - not read
+     - not read
+     - 0 (cluster-grt-8)
+     - 26 markers after pass 9 (45,678 after pass 0)
+     - not read
+     - d79361d
+   * - cluster-grt-9
+     - spa_cluster
+     - global route of cluster-cts-9 with repair; stopped after hold repair (GRT-0183), no database
+     - not read
+     - not read
+     - -50.5 (flow, scan inputs, during repair)
+     - 0 (first route)
+     - not run
+     - not read
+     - 3ad0d14
 
 Records:
 
@@ -558,3 +578,6 @@ Records:
 - ``clock-insertion-and-grid.rst``: why the top's clock insertion was about
   800 ps, the tree changes tried, and the grid halos that left the rails
   under the tiles and beside the SRAMs without via stacks.
+- ``route-and-machine-loss.rst``: the detailed route of the rebuild's first
+  top, the global route of the new top that stopped in the router, and the
+  rebuild on a new machine.

@@ -53,9 +53,25 @@ if {[info commands ::pin_access_before_route] eq ""} {
 if {[info commands ::global_route_strict] eq ""} {
   rename ::global_route ::global_route_strict
   proc ::global_route {args} {
-    if {"-end_incremental" in $args && "-allow_congestion" ni $args} {
+    if {"-end_incremental" ni $args} {
+      ::global_route_strict {*}$args
+      return
+    }
+    if {"-allow_congestion" ni $args} {
       lappend args -allow_congestion
     }
-    ::global_route_strict {*}$args
+
+    # The route after hold repair on the tree of cluster-cts-9 stopped in
+    # 3D maze routing (GRT-0183, heap underflow). A failed incremental route
+    # is replaced by a full route with the first route's settings.
+    if {[catch {::global_route_strict {*}$args} message]} {
+      puts "Incremental global route failed ($message), routing every net again"
+      set full [list -congestion_report_file $::global_route_congestion_report \
+        {*}$::env(GLOBAL_ROUTE_ARGS)]
+      if {$::env(ENABLE_RESISTANCE_AWARE)} {
+        lappend full -resistance_aware
+      }
+      ::global_route_strict {*}$full
+    }
   }
 }
