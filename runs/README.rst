@@ -552,6 +552,16 @@ commit whose files made the run.
      - not run
      - not read
      - 3ad0d14
+   * - cluster-trial-grt-4
+     - spa_cluster
+     - synthesis to global route with repair in a scratch build, the rebuilt tile's tree-stage views, four threads
+     - -12.2 core (flow)
+     - -0.469 (flow)
+     - +15 margin met (flow)
+     - 0
+     - not run
+     - 124,215 (design area, flow)
+     - 8ab8f24
 
 Records:
 

@@ -53,6 +53,38 @@ full route of the top took about 30 minutes in the trials, against a few
 minutes for the incremental one, so the fallback costs time only where the
 incremental route fails. The repaired cells and their placement are kept.
 
+A trial top on the rebuilt tile (cluster-trial-grt-4)
+-----------------------------------------------------
+
+While the tile was routed, the top was taken from synthesis through global
+route in a scratch build on four threads, with the rebuilt tile's
+tree-stage views (4_cts, estimated parasitics) for every stage. Its figures
+are trial figures, in the flow's view (``scan_en`` free, global route
+parasitics). The tree stage read setup -82.3 ps and hold +3.0 ps after its
+repair. The global route took 36 minutes and ended its passes at the eighth
+with no overflow. Repair then ran to the end, and the incremental route
+after hold repair passed, so the fallback was not needed there:
+
+=============================== =========================================
+Step                            Result
+=============================== =========================================
+repair of design rules          85 buffers, 7 cells resized, none left
+setup repair                    -11.2 ps, 75 endpoints (neighbour register
+                                of destination 1, ``data[7]``)
+hold repair                     367 buffers, all to the 15 ps margin
+after the stage                 setup -12.2 ps, TNS -0.47 ns
+pins over the slew limit        123, worst 561 ps
+whole stage                     1 h 14 min
+=============================== =========================================
+
+Of the 123 pins, 120 are scan enables of the spine's registers (82 on the
+neighbour registers, 21 on the state request registers). The flow repairs
+design rules once, ahead of timing repair, and the buffer removal, cloning
+and hold buffers of the timing repair came after it. The top's stage now
+repairs design rules again after timing repair
+(``flow/spa_cluster/fastroute.tcl``). A second trial route with that
+change (cluster-trial-grt-5) had not ended when this record was written.
+
 A new machine
 -------------
 

@@ -75,3 +75,16 @@ if {[info commands ::global_route_strict] eq ""} {
     }
   }
 }
+
+# DESIGN RULES AFTER TIMING REPAIR
+# Setup repair removes buffers and clones drivers, and hold repair adds
+# buffers, after the flow's last repair of design rules. On a trial top this
+# left 123 pins over the slew limit, 120 of them scan enables in the spine.
+# Design rules are repaired again after each timing repair.
+if {[info commands ::repair_timing_helper_flow] eq ""} {
+  rename ::repair_timing_helper ::repair_timing_helper_flow
+  proc ::repair_timing_helper {args} {
+    ::repair_timing_helper_flow {*}$args
+    repair_design_helper
+  }
+}
