@@ -562,6 +562,26 @@ commit whose files made the run.
      - not run
      - 124,215 (design area, flow)
      - 8ab8f24
+   * - cluster-trial-grt-5
+     - spa_cluster
+     - as -4 from the same tree, design rules repaired again after timing repair
+     - -12.6 core (flow)
+     - -0.273 (flow)
+     - 0 endpoints under the margin (flow)
+     - 0
+     - not run
+     - not read
+     - bee6ffc
+   * - tile-functional-eco-4
+     - spa_tile
+     - the whole tile from a clean checkout on a new machine, through its timing and functional ECOs, sign-off: SIGNOFF PASS
+     - +3.9 core (sign-off)
+     - 0
+     - +12.7 (sign-off)
+     - 2 (left to detailed routing, as tile-route-3)
+     - 0 (sign-off drc)
+     - 4,266
+     - 3ad0d14 (tile files unchanged to bee6ffc)
 
 Records:
 

@@ -82,14 +82,43 @@ neighbour registers, 21 on the state request registers). The flow repairs
 design rules once, ahead of timing repair, and the buffer removal, cloning
 and hold buffers of the timing repair came after it. The top's stage now
 repairs design rules again after timing repair
-(``flow/spa_cluster/fastroute.tcl``). A second trial route with that
-change (cluster-trial-grt-5) had not ended when this record was written.
+(``flow/spa_cluster/fastroute.tcl``). The trial was routed again from the
+same tree with that change (cluster-trial-grt-5). Up to hold repair it
+repeated the first run exactly. The second repair of design rules then
+found three nets over the limit and buffered them, and the stage ended
+with none:
+
+========================= ================== ==================
+Figure (flow's view)      cluster-trial-grt-4 cluster-trial-grt-5
+========================= ================== ==================
+setup WNS                 -12.2 ps           -12.6 ps
+setup TNS                 -0.469 ns          -0.273 ns
+endpoints missing setup   not read           77
+endpoints missing hold    0                  0
+pins over the slew limit  123                0
+pins over the cap limit   0                  0
+========================= ================== ==================
+
+The 123 pins of the first run were counted by the stage's report after the
+route that follows recovery, so most of them came with that last route and
+not with the timing repair. The second repair runs before it, and the
+report read none. Both trials read setup on global route parasitics with
+the tile's tree-stage views, so the routed top is where these are judged.
 
 A new machine
 -------------
 
 The build machine was replaced after these runs, with an empty
 ``/var/cache``. The tile was rebuilt from a clean checkout of 3ad0d14 with
-``make spa_tile-functional_eco`` on eight threads. Its detailed route left
-21,943 markers after the first pass, as in tile-route-3, so the build
-repeats at a fixed thread count.
+``make spa_tile-functional_eco`` on eight threads, in about six hours
+(tree 40 min, global route 1 h 28 min, detailed route 2 h 46 min).
+Its detailed route left 21,943 markers after the first pass, as in
+tile-route-3, its timing ECO made the same 64 swaps, and ``signoff run
+signoff/spa_tile_eco.toml`` on the result gave SIGNOFF PASS with the
+figures of tile-functional-eco-3 (tile-functional-eco-4)::
+
+    SIGNOFF PASS spa_tile_eco: 28 passed; not applicable: macros, antenna, rebuilt, levels, faults, record
+    setup_slack_ns=0.003886 hold_slack_ns=0.012686 synth_cells=30524 die_area_um2=8179.4
+
+The build repeats at a fixed thread count. The top was then started from
+the same build, with both route changes above.
