@@ -582,6 +582,16 @@ commit whose files made the run.
      - 0 (sign-off drc)
      - 4,266
      - 3ad0d14 (tile files unchanged to bee6ffc)
+   * - cluster-cts-10
+     - spa_cluster
+     - synthesis to clock tree on the new machine, the views of tile-functional-eco-4
+     - -70.0 core (flow, after the tree's repair)
+     - not read
+     - +4.6 (flow)
+     - not run
+     - not run
+     - not read
+     - bee6ffc
 
 Records:
 
