@@ -120,7 +120,8 @@ figures of tile-functional-eco-3 (tile-functional-eco-4)::
     SIGNOFF PASS spa_tile_eco: 28 passed; not applicable: macros, antenna, rebuilt, levels, faults, record
     setup_slack_ns=0.003886 hold_slack_ns=0.012686 synth_cells=30524 die_area_um2=8179.4
 
-The build repeats at a fixed thread count. The top was then built again from that tile on eight threads: placement in
-20 minutes and the tree in 35, which read setup -70.0 ps and hold +4.6 ps
+The build repeats at a fixed thread count. The top was then built again
+from that tile on eight threads: placement in 20 minutes and the tree in
+35, which read setup -70.0 ps and hold +4.6 ps
 in the flow's view after its repair (cluster-cts-10). Its global route, with
 both route changes above, was running when this record was written.
