@@ -25,8 +25,9 @@ orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   $(2)
 
 results = $(BUILD)/$(1)/results/asap7/$(1)/base
-# The final database of a level: the tile's comes from its functional ECO.
-final_results = $(BUILD)/$(1)/results/asap7/$(1)/$(if $(filter spa_tile,$(1)),functional_eco,base)
+# The final database of a level: the tile's comes from its functional ECO,
+# the top's from its ECO.
+final_results = $(BUILD)/$(1)/results/asap7/$(1)/$(if $(filter spa_tile,$(1)),functional_eco,eco)
 
 # CONTENT STAMPS
 # A stage runs when the digest of its inputs differs from the one stored with
@@ -41,7 +42,7 @@ stamp = $(PYTHON) scripts/stamp.py $(1) \
   --flow-home $(FLOW_HOME) \
   --setting 'NUM_CORES=$(NUM_CORES)' \
   --setting 'DONT_USE_CELLS=$(DONT_USE_CELLS)' \
-  $(foreach setting,$($(2)_settings),--setting '$(setting)=$($(setting))') \
+  $(foreach setting,$($(2)_settings) $($(2)_$(3)_settings),--setting '$(setting)=$($(setting))') \
   $($(2)_$(3)_inputs)
 
 # $(1) design, $(2) stage, $(3) previous stage, $(4) later stages
@@ -70,7 +71,8 @@ include flow/spa_tile.mk
 # Checks of the final databases that sign-off does not make.
 -include $(sort $(wildcard flow/checks/*.mk))
 
-$(foreach design,$(DESIGNS),$(call flow_stages,$(design)))
+# A level with stages of its own defines them in its file.
+$(foreach design,$(DESIGNS),$(if $($(design)_own_stages),,$(call flow_stages,$(design))))
 
 .PHONY: all
 all: $(foreach design,$(DESIGNS),$(design)-$($(design)_last_stage))

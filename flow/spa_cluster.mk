@@ -1,8 +1,9 @@
 DESIGNS += spa_cluster
-spa_cluster_last_stage := final
+spa_cluster_last_stage := eco
 
 include flow/spa_cluster/rtl.mk
 include flow/spa_cluster/place.mk
+include flow/spa_cluster/eco.mk
 
 spa_cluster_settings := STATE_ENTRIES
 spa_cluster_orfs = $(call orfs,spa_cluster,$(1))
@@ -72,17 +73,30 @@ spa_cluster_cts_inputs := flow/common/pre_cts.tcl flow/common/post_cts.tcl \
   constraints/spa_cluster.func.sdc constraints/spa_cluster.shift.sdc \
   $(spa_cluster_views)/spa_tile_slow.lib $(spa_cluster_views)/spa_tile_fast.lib \
   $(spa_cluster_views)/spa_tile_typical.lib
-spa_cluster_route_inputs := flow/spa_cluster/route.mk flow/spa_cluster/fastroute.tcl
+spa_cluster_grt_inputs := flow/spa_cluster/route.mk flow/spa_cluster/fastroute.tcl
+spa_cluster_route_inputs := flow/spa_cluster/route.mk
 spa_cluster_final_inputs := flow/spa_cluster/final_report.tcl
 
 spa_cluster_synth_output := $(spa_cluster_results)/1_synth.odb
 spa_cluster_floorplan_output := $(spa_cluster_results)/2_floorplan.odb
 spa_cluster_place_output := $(spa_cluster_results)/3_place.odb
 spa_cluster_cts_output := $(spa_cluster_results)/4_cts.odb
+spa_cluster_grt_output := $(spa_cluster_results)/5_1_grt.odb
 spa_cluster_route_output := $(spa_cluster_results)/5_route.odb
 spa_cluster_final_output := $(spa_cluster_results)/6_final.gds
 
 # STAGES
+# Global and detailed routing are stages of their own, so that a detailed
+# route that was stopped starts again from the saved global route.
+spa_cluster_own_stages := 1
+$(eval $(call flow_stage,spa_cluster,synth,,floorplan place cts grt route final))
+$(eval $(call flow_stage,spa_cluster,floorplan,synth,place cts grt route final))
+$(eval $(call flow_stage,spa_cluster,place,floorplan,cts grt route final))
+$(eval $(call flow_stage,spa_cluster,cts,place,grt route final))
+$(eval $(call flow_stage,spa_cluster,grt,cts,route final))
+$(eval $(call flow_stage,spa_cluster,route,grt,final))
+$(eval $(call flow_stage,spa_cluster,final,route,))
+
 .PHONY: spa_cluster-synth-run
 spa_cluster-synth-run:
 	rm -f $(spa_cluster_results)/clock_period.txt
@@ -115,9 +129,20 @@ spa_cluster-place-run:
 spa_cluster-cts-run:
 	$(call spa_cluster_orfs,do-cts)
 
+# The top routes after the tile is built, with the machine to itself, and
+# its ten detailed routing passes took five hours on eight threads. The
+# detailed route runs on a thread count of its own, which its stamp records.
+SPA_CLUSTER_ROUTE_CORES ?= 12
+spa_cluster_route_settings := SPA_CLUSTER_ROUTE_CORES
+
+.PHONY: spa_cluster-grt-run
+spa_cluster-grt-run:
+	$(call spa_cluster_orfs,do-5_1_grt)
+
 .PHONY: spa_cluster-route-run
 spa_cluster-route-run:
-	$(call spa_cluster_orfs,do-route)
+	$(call spa_cluster_orfs,NUM_CORES=$(SPA_CLUSTER_ROUTE_CORES) \
+	  do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc)
 
 .PHONY: spa_cluster-final-run
 spa_cluster-final-run:
@@ -168,7 +193,7 @@ handoff_srams = $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram7_256x256.lib \
 
 # HANDOFF_SOURCE is the folder of the routed top's 6_final files; the
 # -run target writes the views from it without building the top first.
-HANDOFF_SOURCE ?= $(spa_cluster_results)
+HANDOFF_SOURCE ?= $(spa_cluster_eco_results)
 
 # The IR maps, power reports and workloads come from the checks of make
 # signoff (power.mk, under POWER_CHECKS_HOME) and, for the runs behind the
@@ -183,7 +208,7 @@ handoff_inputs = $(addprefix $(HANDOFF_SOURCE)/,6_final.gds 6_final.v 6_final.sp
   $(foreach run,$(handoff_runs),$(addprefix $(run)/,report.json activity/run.log.cmd activity/activity.tcl))
 
 .PHONY: spa_cluster-handoff spa_cluster-handoff-run
-spa_cluster-handoff: spa_cluster-final
+spa_cluster-handoff: spa_cluster-eco
 	$(MAKE) --no-print-directory spa_cluster-handoff-run
 
 spa_cluster-handoff-run:

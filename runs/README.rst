@@ -592,6 +592,66 @@ commit whose files made the run.
      - not run
      - not read
      - bee6ffc
+   * - tile-functional-eco-5
+     - spa_tile
+     - the whole tile again from a clean checkout on a new machine, 3 h 6 min; both verdicts SIGNOFF PASS
+     - +3.9 core (sign-off)
+     - 0
+     - +12.7 (sign-off)
+     - 2 (left to detailed routing, as tile-route-3)
+     - 0 (sign-off drc)
+     - 4,266
+     - ff6ef51 (tile files of 3ad0d14)
+   * - cluster-trial-route-1
+     - spa_cluster
+     - scratch top on the tile's tree-stage views: tree, global route without repair, two detailed routing passes on four threads
+     - -82.3 core (flow, tree stage)
+     - not read
+     - +3.0 (flow, tree stage)
+     - 0
+     - 42,966 after pass 0, 16,180 after pass 1
+     - not read
+     - ff6ef51
+   * - cluster-place-16
+     - spa_cluster
+     - synthesis to placement again on the routed tile's abstract
+     - -6.7 core (flow's place report)
+     - -0.201
+     - not read
+     - not run
+     - not run
+     - not read
+     - ff6ef51
+   * - cluster-cts-11
+     - spa_cluster
+     - clock tree on the views of tile-functional-eco-5
+     - -70.0 core (flow, after the tree's repair)
+     - not read
+     - +4.6 (flow)
+     - not run
+     - not run
+     - not read
+     - ff6ef51
+   * - cluster-grt-10
+     - spa_cluster
+     - global route with repair; stopped inside hold repair (GRT-0183 on net74319), no database
+     - not read
+     - not read
+     - -50.5 (flow, scan inputs, during repair)
+     - 0 (first route)
+     - not run
+     - not read
+     - ff6ef51 with the route stage split
+   * - cluster-grt-11
+     - spa_cluster
+     - as -10 with the failed repair caught and every net routed again; that route stopped (GRT-0187)
+     - not read
+     - not read
+     - not read
+     - not read
+     - not run
+     - not read
+     - as -10
 
 Records:
 
@@ -621,3 +681,6 @@ Records:
 - ``route-and-machine-loss.rst``: the detailed route of the rebuild's first
   top, the global route of the new top that stopped in the router, and the
   rebuild on a new machine.
+- ``top-eco-and-first-passes.rst``: the second rebuild on a new machine,
+  where a trial top's detailed routing markers lie, the top's ECO stage and
+  its test on a copy of the tile, and the route stage split in two.

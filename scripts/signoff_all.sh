@@ -39,7 +39,7 @@ verdict() {
 # checks. The IR maps read the verdicts' own IR runs, so
 # they come last.
 step spa_tile_build make spa_tile-functional_eco
-step spa_cluster_build make spa_cluster-final
+step spa_cluster_build make spa_cluster-eco
 
 status=build/signoff_all/status
 rm -rf "$status"

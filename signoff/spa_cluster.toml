@@ -21,8 +21,8 @@ macro_mw.fakeram7_256x256 = 2.535
 
 [files]
 synth = "build/spa_cluster/results/asap7/spa_cluster/base/1_2_yosys.v"
-odb = "build/spa_cluster/results/asap7/spa_cluster/base/6_final.odb"
-gds = "build/spa_cluster/results/asap7/spa_cluster/base/6_final.gds"
+odb = "build/spa_cluster/results/asap7/spa_cluster/eco/6_final.odb"
+gds = "build/spa_cluster/results/asap7/spa_cluster/eco/6_final.gds"
 
 [[mode]]
 name = "func"

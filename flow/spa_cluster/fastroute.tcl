@@ -66,13 +66,16 @@ if {[info commands ::global_route_strict] eq ""} {
     # is replaced by a full route with the first route's settings.
     if {[catch {::global_route_strict {*}$args} message]} {
       puts "Incremental global route failed ($message), routing every net again"
-      set full [list -congestion_report_file $::global_route_congestion_report \
-        {*}$::env(GLOBAL_ROUTE_ARGS)]
-      if {$::env(ENABLE_RESISTANCE_AWARE)} {
-        lappend full -resistance_aware
-      }
-      ::global_route_strict {*}$full
+      ::global_route_full
     }
+  }
+  proc ::global_route_full {} {
+    set full [list -congestion_report_file $::global_route_congestion_report \
+      {*}$::env(GLOBAL_ROUTE_ARGS)]
+    if {$::env(ENABLE_RESISTANCE_AWARE)} {
+      lappend full -resistance_aware
+    }
+    ::global_route_strict {*}$full
   }
 }
 
@@ -81,10 +84,19 @@ if {[info commands ::global_route_strict] eq ""} {
 # buffers, after the flow's last repair of design rules. On a trial top this
 # left 123 pins over the slew limit, 120 of them scan enables in the spine.
 # Design rules are repaired again after each timing repair.
+#
+# HOLD LEFT TO THE ECO
+# On the trees of cluster-cts-9 and cluster-cts-11 the router stopped in
+# the middle of this stage's hold repair, on a net that the repair had just
+# made (GRT-0183, heap underflow during 3D maze routing, net74319 both
+# times). A full route after the failed repair stopped as well (GRT-0187).
+# The stage repairs setup only. The tree stage has repaired hold with a
+# margin, and what is left after detailed routing gets delay cells in the
+# top's ECO, judged on extracted parasitics in each mode.
 if {[info commands ::repair_timing_helper_flow] eq ""} {
   rename ::repair_timing_helper ::repair_timing_helper_flow
   proc ::repair_timing_helper {args} {
-    ::repair_timing_helper_flow {*}$args
+    ::repair_timing_helper_flow -setup {*}$args
     repair_design_helper
   }
 }

@@ -1,0 +1,138 @@
+# HOLD ECO ON THE ROUTED DATABASE
+# Hold misses are read in one mode at a time, with its own case analysis, as
+# sign-off reads them, on extracted parasitics. Each capturing pin under the
+# margin gets a delay cell in front of it, placed beside it, as long as the
+# setup slack at that pin can pay for the cell. Only the new cells move in
+# legalization, and the nets on them are routed again later while every
+# other net is held (scripts/eco_hold_routes.py, eco_route.tcl).
+source [file dirname [info script]]/orfs_env.tcl
+source $::env(SCRIPTS_DIR)/load.tcl
+
+set mode $::env(ECO_MODE)
+unset -nocomplain ::env(FLOW_SCAN_EN_FREE)
+set ::clock_tree_built 1
+load_design $::env(ECO_HOLD_INPUT) eco_$mode.sdc
+set_propagated_clock [all_clocks]
+
+# Extracted parasitics reach the timer only through a SPEF read for each
+# corner.
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $::env(RESULTS_DIR)/eco_hold_$mode.spef
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $::env(RESULTS_DIR)/eco_hold_$mode.spef
+}
+
+puts "Hold ECO ($mode): before"
+report_worst_slack -min
+report_worst_slack -max
+
+set block [ord::get_db_block]
+set margin $::env(ECO_HOLD_MARGIN)
+set setup_margin $::env(ECO_SETUP_MARGIN)
+
+# DELAY CELLS
+# Each round gives every pin still under the margin the smallest delay cell
+# whose rough delay at SS covers its miss, or the largest if none does. The
+# next round reads the pins again and takes what is left.
+set delay_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
+set delay_ps {12 22 35 50}
+
+remove_fillers
+set before {}
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] 1
+}
+for {set round 0} {$round < $::env(ECO_HOLD_ROUNDS)} {incr round} {
+  set pins {}
+  foreach path [find_timing_paths -path_delay min -group_path_count 5000 \
+                  -endpoint_path_count 1 -slack_max $margin] {
+    set pin [$path pin]
+    set name [get_full_name $pin]
+    if {[dict exists $pins $name]} continue
+    if {[$pin is_top_level_port]} continue
+    dict set pins $name [list $pin [$path slack]]
+  }
+  puts "Hold ECO ($mode): round $round, [dict size $pins] pins under $margin ps"
+  if {![dict size $pins]} break
+
+  set count 0
+  set skipped 0
+  dict for {name entry} $pins {
+    lassign $entry pin slack
+    set need [expr {$margin - $slack}]
+    set setup [get_property $pin slack_max]
+    set choice [lindex $delay_cells end]
+    set cost [lindex $delay_ps end]
+    foreach cell $delay_cells delay $delay_ps {
+      if {$delay >= $need} {
+        set choice $cell
+        set cost $delay
+        break
+      }
+    }
+    if {$setup ne "" && $setup < $cost + $setup_margin} {
+      incr skipped
+      continue
+    }
+    set cell_name hold_eco_${mode}_${round}_$count
+    insert_buffer -buffer_cell $choice -load_pins [get_pins $name] \
+      -buffer_name $cell_name -net_name ${cell_name}_net
+    incr count
+  }
+  puts "Hold ECO ($mode): round $round, $count delay cells added, $skipped pins without setup slack for one"
+  if {!$count} break
+}
+
+# PLACEMENT
+# Every cell that was there before is locked while the new ones are
+# legalized beside their pins. insert_buffer appends a number to each name,
+# so the new cells are found by comparison.
+set added {}
+foreach inst [$block getInsts] {
+  if {![dict exists $before [$inst getName]]} {
+    lappend added $inst
+  }
+}
+set locked {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] == "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+foreach inst $added {
+  $inst setPlacementStatus PLACED
+}
+if {[llength $added]} {
+  detailed_placement
+}
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# CHANGED NETS
+# Every net on a new cell loses its wire, to be routed again.
+set changed_file [open $::env(RESULTS_DIR)/eco_hold_changed.txt a]
+set changed 0
+foreach inst $added {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net == "NULL" || [$net getSigType] in {POWER GROUND}} continue
+    set wire [$net getWire]
+    if {$wire != "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+    puts $changed_file [$net getName]
+    incr changed
+  }
+}
+close $changed_file
+
+# The changed nets keep their extracted parasitics and the new ones have
+# none, so these figures are an estimate until the route.
+puts "Hold ECO ($mode): after, [llength $added] cells, $changed net ends to route"
+report_worst_slack -min
+report_worst_slack -max
+
+write_db $::env(RESULTS_DIR)/$::env(ECO_HOLD_OUTPUT)

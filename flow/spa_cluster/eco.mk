@@ -1,0 +1,66 @@
+# ECO
+# The last misses of the routed top are repaired in a variant of its own,
+# so that the routed database stays as the flow left it. Setup and slew
+# take faster cells of the same size (flow/common/eco.tcl), hold takes delay
+# cells beside the capturing pins in each mode (flow/common/eco_hold.tcl),
+# and only the nets on new cells are routed again.
+# Slew limit and margin (percent of the limit), setup and hold margins in ps.
+CLUSTER_ECO_MAX_SLEW_PS ?= 320
+CLUSTER_ECO_SLEW_MARGIN ?= 5
+CLUSTER_ECO_SETUP_MARGIN ?= 10
+CLUSTER_ECO_HOLD_MARGIN ?= 8
+CLUSTER_ECO_HOLD_ROUNDS ?= 3
+
+# The nets of the delay cells are short, and the long nets that feed them
+# keep the top's layers.
+CLUSTER_ECO_ROUTE_LAYERS ?= M2-M7
+
+spa_cluster_eco_results := $(BUILD)/spa_cluster/results/asap7/spa_cluster/eco
+spa_cluster_eco_objects := $(BUILD)/spa_cluster/objects/asap7/spa_cluster/eco
+spa_cluster_eco_inputs := flow/spa_cluster/eco.mk flow/common/eco.tcl flow/common/eco_hold.tcl \
+  flow/common/eco_route.tcl scripts/eco_apply.py scripts/eco_hold_routes.py \
+  constraints/spa_cluster.func.sdc constraints/spa_cluster.shift.sdc
+spa_cluster_eco_output := $(spa_cluster_eco_results)/6_final.gds
+
+$(eval $(call flow_stage,spa_cluster,eco,final,))
+
+cluster_eco_env = VARS_TCL=$(spa_cluster_eco_objects)/vars.tcl \
+  ECO_MAX_SLEW_PS=$(CLUSTER_ECO_MAX_SLEW_PS) ECO_SLEW_MARGIN=$(CLUSTER_ECO_SLEW_MARGIN) \
+  ECO_SETUP_MARGIN=$(CLUSTER_ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(CLUSTER_ECO_HOLD_MARGIN) \
+  ECO_HOLD_ROUNDS=$(CLUSTER_ECO_HOLD_ROUNDS)
+cluster_eco_openroad = $(OPENROAD) -no_init -exit -threads $(NUM_CORES) \
+  -log $(BUILD)/spa_cluster/logs/asap7/spa_cluster/eco/$(1).log
+
+.PHONY: spa_cluster-eco-run
+spa_cluster-eco-run:
+	$(call spa_cluster_orfs,FLOW_VARIANT=eco vars)
+	rm -rf $(spa_cluster_eco_results)
+	mkdir -p $(spa_cluster_eco_results) $(BUILD)/spa_cluster/logs/asap7/spa_cluster/eco \
+	  $(BUILD)/spa_cluster/reports/asap7/spa_cluster/eco
+	cp $(spa_cluster_results)/6_final.odb $(spa_cluster_eco_results)/eco_input.odb
+	cp $(spa_cluster_results)/6_final.sdc $(spa_cluster_eco_results)/eco_input.sdc
+	cp $(spa_cluster_results)/5_route.sdc $(spa_cluster_eco_results)/5_route.sdc
+	cp constraints/spa_cluster.func.sdc $(spa_cluster_eco_results)/eco_func.sdc
+	cp constraints/spa_cluster.shift.sdc $(spa_cluster_eco_results)/eco_shift.sdc
+	$(cluster_eco_env) $(call cluster_eco_openroad,eco_swap) flow/common/eco.tcl
+	$(OPENROAD) -python -exit scripts/eco_apply.py --odb $(spa_cluster_eco_results)/eco_input.odb \
+	  --swaps $(spa_cluster_eco_results)/eco_swaps.txt --output $(spa_cluster_eco_results)/eco_swapped.odb
+	: > $(spa_cluster_eco_results)/eco_hold_changed.txt
+	$(cluster_eco_env) ECO_MODE=func ECO_HOLD_INPUT=eco_swapped.odb ECO_HOLD_OUTPUT=eco_hold_func.odb \
+	  $(call cluster_eco_openroad,eco_hold_func) flow/common/eco_hold.tcl
+	$(cluster_eco_env) ECO_MODE=shift ECO_HOLD_INPUT=eco_hold_func.odb ECO_HOLD_OUTPUT=eco_hold.odb \
+	  $(call cluster_eco_openroad,eco_hold_shift) flow/common/eco_hold.tcl
+	if [ -s $(spa_cluster_eco_results)/eco_hold_changed.txt ]; then \
+	  $(OPENROAD) -python -exit scripts/eco_hold_routes.py --odb $(spa_cluster_eco_results)/eco_hold.odb \
+	    --changed $(spa_cluster_eco_results)/eco_hold_changed.txt \
+	    --output $(spa_cluster_eco_results)/eco_held.odb; \
+	else \
+	  cp $(spa_cluster_eco_results)/eco_hold.odb $(spa_cluster_eco_results)/eco_held.odb; \
+	fi
+	$(cluster_eco_env) ECO_ROUTE_INPUT=eco_held.odb ECO_ROUTE_SDC=eco_input.sdc \
+	  ECO_ROUTE_CHANGED=$(spa_cluster_eco_results)/eco_hold_changed.txt \
+	  ECO_ROUTE_LAYERS=$(CLUSTER_ECO_ROUTE_LAYERS) \
+	  $(call cluster_eco_openroad,eco_route) flow/common/eco_route.tcl
+	cp $(spa_cluster_eco_results)/eco_input.sdc $(spa_cluster_eco_results)/6_1_fill.sdc
+	$(call spa_cluster_orfs,FLOW_VARIANT=eco do-6_final.sdc do-6_report)
+	$(call spa_cluster_orfs,FLOW_VARIANT=eco do-gds)
