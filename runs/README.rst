@@ -652,6 +652,26 @@ commit whose files made the run.
      - not run
      - not read
      - as -10
+   * - cluster-grt-12
+     - spa_cluster
+     - global route of cluster-cts-11 repairing setup only, 25 min
+     - -10.1 core (flow, one endpoint)
+     - -0.010 (flow)
+     - -84.5 (flow, 296 endpoints, left to the ECO)
+     - 0
+     - not run
+     - 11,231 (standard cells, flow)
+     - ad12714
+   * - cluster-trial-route-2
+     - spa_cluster
+     - scratch top, destination guides 30 um tall, final views, four threads
+     - -32.6 core (place), -174.7 (tree stage, flow)
+     - -2.56 (place)
+     - +2.1 (flow, tree stage)
+     - 0
+     - see the record
+     - not read
+     - ff6ef51 with the guide change
 
 Records:
 

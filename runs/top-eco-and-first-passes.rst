@@ -72,7 +72,24 @@ rules (``flow/spa_cluster/fastroute.tcl``). The tree stage repairs hold with
 a 15 ps margin, and the 661 endpoints that the flow's view put under that
 margin on global route parasitics (most of them scan inputs, with
 ``scan_en`` free) are left to the top's ECO, which judges hold on
-extracted parasitics in each mode (cluster-grt-12).
+extracted parasitics in each mode.
+
+That stage (cluster-grt-12) ran through in 25 minutes, with no overflow.
+In the flow's view on global route parasitics:
+
+================================ ======================================
+Figure (flow's view)             cluster-grt-12
+================================ ======================================
+setup WNS, TNS                   -10.1 ps, -0.010 ns (one endpoint,
+                                 ``link_out_ready`` to the output FIFO's
+                                 read pointer)
+hold WNS, TNS                    -84.5 ps, -5.44 ns, 296 endpoints
+                                 (worst a link status flop, ``scan_en``
+                                 free)
+pins over slew, cap, fanout      0, 0, 0
+================================ ======================================
+
+Its detailed route was started on 12 threads.
 
 Where the top's markers are (cluster-trial-route-1)
 ---------------------------------------------------
@@ -112,9 +129,11 @@ x 350, y 200      1,367   2,317 461 um2, 37%  ``u_spill``, ``u_state``
 ================= ======= ===== ============= =========================
 
 So most of the cost is in the spine's bus band, where dense selects meet
-the long buses, and less at the macro pins. A second trial with the destination guides 30
-um tall instead of 20 was started on the final views; its outcome is in the
-section below when it has one.
+the long buses, and less at the macro pins. A second trial gave the
+destination guides 30 um instead of 20, on the final views
+(cluster-trial-route-2). The spread selects cost timing at once: placement
+read -32.6 ps and -2.56 ns against -6.7 ps and -0.20 ns, and the tree stage
+-174.7 ps against -70.0 ps, so the real top keeps the 20 um guides.
 
 ECO stage of the top
 --------------------
