@@ -89,7 +89,11 @@ hold WNS, TNS                    -84.5 ps, -5.44 ns, 296 endpoints
 pins over slew, cap, fanout      0, 0, 0
 ================================ ======================================
 
-Its detailed route was started on 12 threads.
+Its detailed route was started on 12 threads (cluster-route-6). The
+first pass took 23 minutes, against 59 on four threads for the trial, and
+left 43,831 markers (45,678 on cluster-route-5); the second took 23 minutes
+as well and left 15,203. Two detailed routes of the top side by side do not
+fit the machine: each holds 20 to 24 GB, and the trial's was stopped.
 
 Where the top's markers are (cluster-trial-route-1)
 ---------------------------------------------------
