@@ -672,6 +672,16 @@ commit whose files made the run.
      - see the record
      - not read
      - ff6ef51 with the guide change
+   * - cluster-route-6
+     - spa_cluster
+     - detailed route of cluster-grt-12, ten passes in 1 h 26 min on 12 threads
+     - not read
+     - not read
+     - not read
+     - 0 (cluster-grt-12)
+     - 5 after pass 9 (43,831 after pass 0), on M3 beside the grid
+     - not read
+     - 36c8876
 
 Records:
 

@@ -94,6 +94,20 @@ first pass took 23 minutes, against 59 on four threads for the trial, and
 left 43,831 markers (45,678 on cluster-route-5); the second took 23 minutes
 as well and left 15,203. Two detailed routes of the top side by side do not
 fit the machine: each holds 20 to 24 GB, and the trial's was stopped.
+The whole route took 1 h 26 min on 12 threads, against 4 h 57 min on eight
+for cluster-route-5, and ended with five markers after its ten passes:
+
+===== ====== ====== ====== ===== === === == = = = ===
+Pass  0      1      2      3     4   5   6  7 8 9 end
+===== ====== ====== ====== ===== === === == = = = ===
+DRC   43,831 15,203 15,032 1,815 537 168 47 6 5 5 5
+===== ====== ====== ====== ===== === === == = = = ===
+
+All five are on M3, a signal wire beside a VDD or VSS shape, each 15 nm
+off at x ending in .825 to .840 um: four in the destination band (net
+names under ``u_spill``) and one on an instruction wire of column 3 in the
+band under the tiles. They are left for an ECO route of the nets that
+carry them. The final stage was started on this route.
 
 Where the top's markers are (cluster-trial-route-1)
 ---------------------------------------------------
