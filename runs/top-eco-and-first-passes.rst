@@ -106,8 +106,10 @@ DRC   43,831 15,203 15,032 1,815 537 168 47 6 5 5 5
 All five are on M3, a signal wire beside a VDD or VSS shape, each 15 nm
 off at x ending in .825 to .840 um: four in the destination band (net
 names under ``u_spill``) and one on an instruction wire of column 3 in the
-band under the tiles. They are left for an ECO route of the nets that
-carry them. The final stage was started on this route.
+band under the tiles. The ECO stage now also routes again every
+signal net that the route's marker report names (four here, read from
+this report by the stage's code outside the stage), with every other net
+held. The final stage was started on this route.
 
 Where the top's markers are (cluster-trial-route-1)
 ---------------------------------------------------

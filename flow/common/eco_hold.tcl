@@ -127,6 +127,34 @@ foreach inst $added {
     incr changed
   }
 }
+
+# MARKERS LEFT BY THE ROUTE
+# The signal nets that the detailed route left markers on are routed again
+# as well.
+if {[info exists ::env(ECO_DRC_REPORT)]} {
+  set report [open $::env(ECO_DRC_REPORT)]
+  set marked {}
+  foreach line [split [read $report] "\n"] {
+    if {![regexp {srcs:(.*)} $line -> sources]} continue
+    foreach source [regexp -all -inline {net:\S+} $sources] {
+      set name [string range $source 4 end]
+      set net [$block findNet $name]
+      if {$net == "NULL"} {
+        error "no net $name from the route's marker report"
+      }
+      if {[$net getSigType] in {POWER GROUND} || [dict exists $marked $name]} continue
+      dict set marked $name 1
+      set wire [$net getWire]
+      if {$wire != "NULL"} {
+        odb::dbWire_destroy $wire
+      }
+      puts $changed_file $name
+      incr changed
+    }
+  }
+  close $report
+  puts "Hold ECO ($mode): [dict size $marked] nets with route markers to route again"
+}
 close $changed_file
 
 # The changed nets keep their extracted parasitics and the new ones have

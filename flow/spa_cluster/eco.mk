@@ -3,7 +3,8 @@
 # so that the routed database stays as the flow left it. Setup and slew
 # take faster cells of the same size (flow/common/eco.tcl), hold takes delay
 # cells beside the capturing pins in each mode (flow/common/eco_hold.tcl),
-# and only the nets on new cells are routed again.
+# and only the nets on new cells, and those that the route left markers on,
+# are routed again.
 # Slew limit and margin (percent of the limit), setup and hold margins in ps.
 CLUSTER_ECO_MAX_SLEW_PS ?= 320
 CLUSTER_ECO_SLEW_MARGIN ?= 5
@@ -47,6 +48,7 @@ spa_cluster-eco-run:
 	  --swaps $(spa_cluster_eco_results)/eco_swaps.txt --output $(spa_cluster_eco_results)/eco_swapped.odb
 	: > $(spa_cluster_eco_results)/eco_hold_changed.txt
 	$(cluster_eco_env) ECO_MODE=func ECO_HOLD_INPUT=eco_swapped.odb ECO_HOLD_OUTPUT=eco_hold_func.odb \
+	  ECO_DRC_REPORT=$(BUILD)/spa_cluster/reports/asap7/spa_cluster/base/5_route_drc.rpt \
 	  $(call cluster_eco_openroad,eco_hold_func) flow/common/eco_hold.tcl
 	$(cluster_eco_env) ECO_MODE=shift ECO_HOLD_INPUT=eco_hold_func.odb ECO_HOLD_OUTPUT=eco_hold.odb \
 	  $(call cluster_eco_openroad,eco_hold_shift) flow/common/eco_hold.tcl
