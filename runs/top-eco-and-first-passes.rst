@@ -109,7 +109,10 @@ names under ``u_spill``) and one on an instruction wire of column 3 in the
 band under the tiles. The ECO stage now also routes again every
 signal net that the route's marker report names (four here, read from
 this report by the stage's code outside the stage), with every other net
-held. The final stage was started on this route.
+held. The final stage was started on this route. Its own
+analysis of the grid, an estimate with the flow's power and not
+sign-off's, read a worst VDD drop of 7.88 mV (1.25%); the stop came before
+its timing reports, the ECO and any verdict.
 
 Where the top's markers are (cluster-trial-route-1)
 ---------------------------------------------------
