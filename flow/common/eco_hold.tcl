@@ -7,6 +7,7 @@
 # other net is held (scripts/eco_hold_routes.py, eco_route.tcl).
 source [file dirname [info script]]/orfs_env.tcl
 source $::env(SCRIPTS_DIR)/load.tcl
+source [file dirname [info script]]/eco_cells.tcl
 
 set mode $::env(ECO_MODE)
 unset -nocomplain ::env(FLOW_SCAN_EN_FREE)
@@ -38,10 +39,7 @@ set delay_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4
 set delay_ps {12 22 35 50}
 
 remove_fillers
-set before {}
-foreach inst [$block getInsts] {
-  dict set before [$inst getName] 1
-}
+set before [eco_instance_names]
 for {set round 0} {$round < $::env(ECO_HOLD_ROUNDS)} {incr round} {
   set pins {}
   foreach path [find_timing_paths -path_delay min -group_path_count 5000 \
@@ -84,32 +82,8 @@ for {set round 0} {$round < $::env(ECO_HOLD_ROUNDS)} {incr round} {
 }
 
 # PLACEMENT
-# Every cell that was there before is locked while the new ones are
-# legalized beside their pins. insert_buffer appends a number to each name,
-# so the new cells are found by comparison.
-set added {}
-foreach inst [$block getInsts] {
-  if {![dict exists $before [$inst getName]]} {
-    lappend added $inst
-  }
-}
-set locked {}
-foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] == "PLACED"} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-  }
-}
-foreach inst $added {
-  $inst setPlacementStatus PLACED
-}
-if {[llength $added]} {
-  detailed_placement
-}
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-check_placement -verbose
+set added [eco_added_instances $before]
+eco_legalize $added
 
 # CHANGED NETS
 # Every net on a new cell loses its wire, to be routed again.
@@ -117,42 +91,32 @@ set changed_file [open $::env(RESULTS_DIR)/eco_hold_changed.txt a]
 set changed 0
 foreach inst $added {
   foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net == "NULL" || [$net getSigType] in {POWER GROUND}} continue
-    set wire [$net getWire]
-    if {$wire != "NULL"} {
-      odb::dbWire_destroy $wire
-    }
-    puts $changed_file [$net getName]
-    incr changed
+    incr changed [eco_unroute [$iterm getNet] $changed_file]
   }
 }
 
 # MARKERS LEFT BY THE ROUTE
-# The signal nets that the detailed route left markers on are routed again
-# as well.
+# The signal nets that the detailed route, or an earlier ECO route, left
+# markers on are routed again as well.
 if {[info exists ::env(ECO_DRC_REPORT)]} {
-  set report [open $::env(ECO_DRC_REPORT)]
   set marked {}
-  foreach line [split [read $report] "\n"] {
-    if {![regexp {srcs:(.*)} $line -> sources]} continue
-    foreach source [regexp -all -inline {net:\S+} $sources] {
-      set name [string range $source 4 end]
-      set net [$block findNet $name]
-      if {$net == "NULL"} {
-        error "no net $name from the route's marker report"
+  foreach file $::env(ECO_DRC_REPORT) {
+    set report [open $file]
+    foreach line [split [read $report] "\n"] {
+      if {![regexp {srcs:(.*)} $line -> sources]} continue
+      foreach source [regexp -all -inline {net:\S+} $sources] {
+        set name [string range $source 4 end]
+        set net [$block findNet $name]
+        if {$net == "NULL"} {
+          error "no net $name from the marker report $file"
+        }
+        if {[$net getSigType] in {POWER GROUND} || [dict exists $marked $name]} continue
+        dict set marked $name 1
+        incr changed [eco_unroute $net $changed_file]
       }
-      if {[$net getSigType] in {POWER GROUND} || [dict exists $marked $name]} continue
-      dict set marked $name 1
-      set wire [$net getWire]
-      if {$wire != "NULL"} {
-        odb::dbWire_destroy $wire
-      }
-      puts $changed_file $name
-      incr changed
     }
+    close $report
   }
-  close $report
   puts "Hold ECO ($mode): [dict size $marked] nets with route markers to route again"
 }
 close $changed_file

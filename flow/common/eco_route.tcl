@@ -13,7 +13,7 @@ if {[file size $::env(ECO_ROUTE_CHANGED)] == 0} {
   filler_placement $::env(FILL_CELLS)
   global_connect
   check_placement -verbose
-  write_db $::env(RESULTS_DIR)/6_1_fill.odb
+  write_db $::env(RESULTS_DIR)/$::env(ECO_ROUTE_OUTPUT)
   exit
 }
 
@@ -36,7 +36,7 @@ foreach net [$block getNets] {
 puts "ECO route: [expr {[llength $held] / 2}] nets held"
 
 detailed_route -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1 \
-  -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt
+  -output_drc $::env(REPORTS_DIR)/$::env(ECO_ROUTE_REPORT)
 
 set replaced 0
 foreach {net wire} $held {
@@ -55,4 +55,4 @@ puts "ECO route: held nets restored, $replaced wires of the router's on them rem
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement -verbose
-write_db $::env(RESULTS_DIR)/6_1_fill.odb
+write_db $::env(RESULTS_DIR)/$::env(ECO_ROUTE_OUTPUT)

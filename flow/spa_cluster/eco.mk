@@ -1,13 +1,20 @@
 # ECO
 # The last misses of the routed top are repaired in a variant of its own,
-# so that the routed database stays as the flow left it. Setup and slew
-# take faster cells of the same size (flow/common/eco.tcl), hold takes delay
-# cells beside the capturing pins in each mode (flow/common/eco_hold.tcl),
-# and only the nets on new cells, and those that the route left markers on,
-# are routed again.
+# so that the routed database stays as the flow left it. The clock branches
+# are balanced again on extracted parasitics first (eco_clock.tcl), and the
+# nets that this changes are routed. Then setup and slew take faster cells
+# of the same size (flow/common/eco.tcl), nets with slews still over the
+# limit take buffers (flow/common/eco_slew.tcl), hold takes delay cells beside the
+# capturing pins in each mode (flow/common/eco_hold.tcl), and only the nets
+# on new cells, and those that a route left markers on, are routed again.
 # Slew limit and margin (percent of the limit), setup and hold margins in ps.
 CLUSTER_ECO_MAX_SLEW_PS ?= 320
 CLUSTER_ECO_SLEW_MARGIN ?= 5
+# Nets still over the limit are buffered to this slew on placement
+# estimates, which read lower than their routed wires. On the routed top of
+# cluster-route-6, 30 of the 108 nets over 304 ps read over 240 ps in the
+# estimate.
+CLUSTER_ECO_SLEW_REPAIR_PS ?= 170
 CLUSTER_ECO_SETUP_MARGIN ?= 10
 CLUSTER_ECO_HOLD_MARGIN ?= 8
 CLUSTER_ECO_HOLD_ROUNDS ?= 3
@@ -18,8 +25,10 @@ CLUSTER_ECO_ROUTE_LAYERS ?= M2-M7
 
 spa_cluster_eco_results := $(BUILD)/spa_cluster/results/asap7/spa_cluster/eco
 spa_cluster_eco_objects := $(BUILD)/spa_cluster/objects/asap7/spa_cluster/eco
-spa_cluster_eco_inputs := flow/spa_cluster/eco.mk flow/common/eco.tcl flow/common/eco_hold.tcl \
-  flow/common/eco_route.tcl scripts/eco_apply.py scripts/eco_hold_routes.py \
+spa_cluster_eco_reports := $(BUILD)/spa_cluster/reports/asap7/spa_cluster/eco
+spa_cluster_eco_inputs := flow/spa_cluster/eco.mk flow/spa_cluster/eco_clock.tcl \
+  flow/spa_cluster/clock_buffers.tcl flow/common/eco_cells.tcl flow/common/eco.tcl flow/common/eco_slew.tcl \
+  flow/common/eco_hold.tcl flow/common/eco_route.tcl scripts/eco_apply.py scripts/eco_hold_routes.py \
   constraints/spa_cluster.func.sdc constraints/spa_cluster.shift.sdc
 spa_cluster_eco_output := $(spa_cluster_eco_results)/6_final.gds
 
@@ -27,6 +36,7 @@ $(eval $(call flow_stage,spa_cluster,eco,final,))
 
 cluster_eco_env = VARS_TCL=$(spa_cluster_eco_objects)/vars.tcl \
   ECO_MAX_SLEW_PS=$(CLUSTER_ECO_MAX_SLEW_PS) ECO_SLEW_MARGIN=$(CLUSTER_ECO_SLEW_MARGIN) \
+  ECO_SLEW_REPAIR_PS=$(CLUSTER_ECO_SLEW_REPAIR_PS) \
   ECO_SETUP_MARGIN=$(CLUSTER_ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(CLUSTER_ECO_HOLD_MARGIN) \
   ECO_HOLD_ROUNDS=$(CLUSTER_ECO_HOLD_ROUNDS)
 cluster_eco_openroad = $(OPENROAD) -no_init -exit -threads $(NUM_CORES) \
@@ -38,17 +48,35 @@ spa_cluster-eco-run:
 	rm -rf $(spa_cluster_eco_results)
 	mkdir -p $(spa_cluster_eco_results) $(BUILD)/spa_cluster/logs/asap7/spa_cluster/eco \
 	  $(BUILD)/spa_cluster/reports/asap7/spa_cluster/eco
-	cp $(spa_cluster_results)/6_final.odb $(spa_cluster_eco_results)/eco_input.odb
+	cp $(spa_cluster_results)/6_final.odb $(spa_cluster_eco_results)/eco_base.odb
 	cp $(spa_cluster_results)/6_final.sdc $(spa_cluster_eco_results)/eco_input.sdc
 	cp $(spa_cluster_results)/5_route.sdc $(spa_cluster_eco_results)/5_route.sdc
 	cp constraints/spa_cluster.func.sdc $(spa_cluster_eco_results)/eco_func.sdc
 	cp constraints/spa_cluster.shift.sdc $(spa_cluster_eco_results)/eco_shift.sdc
+	$(cluster_eco_env) ECO_CLOCK_INPUT=eco_base.odb ECO_CLOCK_OUTPUT=eco_clock.odb \
+	  $(call cluster_eco_openroad,eco_clock) flow/spa_cluster/eco_clock.tcl
+	: > $(spa_cluster_eco_reports)/eco_clock_route_drc.rpt
+	if [ -s $(spa_cluster_eco_results)/eco_clock_changed.txt ]; then \
+	  $(OPENROAD) -python -exit scripts/eco_hold_routes.py --odb $(spa_cluster_eco_results)/eco_clock.odb \
+	    --changed $(spa_cluster_eco_results)/eco_clock_changed.txt \
+	    --output $(spa_cluster_eco_results)/eco_clock_held.odb; \
+	else \
+	  cp $(spa_cluster_eco_results)/eco_clock.odb $(spa_cluster_eco_results)/eco_clock_held.odb; \
+	fi
+	$(cluster_eco_env) ECO_ROUTE_INPUT=eco_clock_held.odb ECO_ROUTE_SDC=eco_input.sdc \
+	  ECO_ROUTE_CHANGED=$(spa_cluster_eco_results)/eco_clock_changed.txt \
+	  ECO_ROUTE_LAYERS=$(CLUSTER_ECO_ROUTE_LAYERS) \
+	  ECO_ROUTE_OUTPUT=eco_input.odb ECO_ROUTE_REPORT=eco_clock_route_drc.rpt \
+	  $(call cluster_eco_openroad,eco_clock_route) flow/common/eco_route.tcl
 	$(cluster_eco_env) $(call cluster_eco_openroad,eco_swap) flow/common/eco.tcl
 	$(OPENROAD) -python -exit scripts/eco_apply.py --odb $(spa_cluster_eco_results)/eco_input.odb \
 	  --swaps $(spa_cluster_eco_results)/eco_swaps.txt --output $(spa_cluster_eco_results)/eco_swapped.odb
 	: > $(spa_cluster_eco_results)/eco_hold_changed.txt
-	$(cluster_eco_env) ECO_MODE=func ECO_HOLD_INPUT=eco_swapped.odb ECO_HOLD_OUTPUT=eco_hold_func.odb \
-	  ECO_DRC_REPORT=$(BUILD)/spa_cluster/reports/asap7/spa_cluster/base/5_route_drc.rpt \
+	$(cluster_eco_env) ECO_SLEW_INPUT=eco_swapped.odb ECO_SLEW_OUTPUT=eco_slew.odb \
+	  $(call cluster_eco_openroad,eco_slew) flow/common/eco_slew.tcl
+	$(cluster_eco_env) ECO_MODE=func ECO_HOLD_INPUT=eco_slew.odb ECO_HOLD_OUTPUT=eco_hold_func.odb \
+	  ECO_DRC_REPORT="$(BUILD)/spa_cluster/reports/asap7/spa_cluster/base/5_route_drc.rpt \
+	    $(spa_cluster_eco_reports)/eco_clock_route_drc.rpt" \
 	  $(call cluster_eco_openroad,eco_hold_func) flow/common/eco_hold.tcl
 	$(cluster_eco_env) ECO_MODE=shift ECO_HOLD_INPUT=eco_hold_func.odb ECO_HOLD_OUTPUT=eco_hold.odb \
 	  $(call cluster_eco_openroad,eco_hold_shift) flow/common/eco_hold.tcl
@@ -62,6 +90,7 @@ spa_cluster-eco-run:
 	$(cluster_eco_env) ECO_ROUTE_INPUT=eco_held.odb ECO_ROUTE_SDC=eco_input.sdc \
 	  ECO_ROUTE_CHANGED=$(spa_cluster_eco_results)/eco_hold_changed.txt \
 	  ECO_ROUTE_LAYERS=$(CLUSTER_ECO_ROUTE_LAYERS) \
+	  ECO_ROUTE_OUTPUT=6_1_fill.odb ECO_ROUTE_REPORT=eco_route_drc.rpt \
 	  $(call cluster_eco_openroad,eco_route) flow/common/eco_route.tcl
 	cp $(spa_cluster_eco_results)/eco_input.sdc $(spa_cluster_eco_results)/6_1_fill.sdc
 	$(call spa_cluster_orfs,FLOW_VARIANT=eco do-6_final.sdc do-6_report)

@@ -1,0 +1,59 @@
+# ECO CELLS
+# Shared by the ECO steps that add cells to a routed database.
+
+# The instance names of a block, to find the cells that a step adds.
+# insert_buffer appends a number to each name that it is given, so new cells
+# are found by comparison.
+proc eco_instance_names {} {
+  set names {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set names [$inst getName] 1
+  }
+  return $names
+}
+
+proc eco_added_instances {before} {
+  set added {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![dict exists $before [$inst getName]]} {
+      lappend added $inst
+    }
+  }
+  return $added
+}
+
+# Every cell that was there before is locked while the new ones are
+# legalized beside their pins.
+proc eco_legalize {added} {
+  set locked {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[$inst getPlacementStatus] == "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  foreach inst $added {
+    $inst setPlacementStatus PLACED
+  }
+  if {[llength $added]} {
+    detailed_placement
+  }
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement -verbose
+}
+
+# A net that loses its wire is routed again by eco_route.tcl. Its name goes
+# into the list that scripts/eco_hold_routes.py reads.
+proc eco_unroute {net changed_file} {
+  if {$net == "NULL" || [$net getSigType] in {POWER GROUND}} {
+    return 0
+  }
+  set wire [$net getWire]
+  if {$wire != "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+  puts $changed_file [$net getName]
+  return 1
+}

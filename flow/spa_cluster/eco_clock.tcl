@@ -1,0 +1,336 @@
+# CLOCK BALANCE ON THE ROUTED TOP
+# The tree stage balances core_clk's branches and the tiles' pins on
+# placement estimates (gate_balance.tcl, tile_clock.tcl). On the routed top
+# of cluster-route-6 the branches spread from 632 to 830 ps at SS, against
+# 673 to 720 ps in the estimate. Nets of the ungated registers' tree that
+# cross the tile row go round to the channels between the tiles (150 um of
+# wire for a 79 um placed distance), and the tile trunk's nets in the open
+# band under the tiles carry less capacitance than the estimate gives, so
+# the tiles were clocked 20 to 90 ps early. Here every branch is balanced
+# again on extracted parasitics. A late branch loses delay buffers from the
+# end of its chain, an early one gets more beside its own pin, so only short
+# nets change. The first buffer of a chain stays, because its input is a
+# long net of the tree.
+source [file dirname [info script]]/../common/orfs_env.tcl
+source $::env(SCRIPTS_DIR)/load.tcl
+source [file dirname [info script]]/../common/eco_cells.tcl
+source [file dirname [info script]]/clock_buffers.tcl
+
+unset -nocomplain ::env(FLOW_SCAN_EN_FREE)
+set ::clock_tree_built 1
+load_design $::env(ECO_CLOCK_INPUT) eco_func.sdc
+set_propagated_clock [all_clocks]
+
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $::env(RESULTS_DIR)/eco_clock.spef
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $::env(RESULTS_DIR)/eco_clock.spef
+}
+
+puts "Clock ECO: before"
+report_worst_slack -max
+report_worst_slack -min
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# BRANCHES
+proc driver_of {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return ""
+}
+
+proc root_net {net} {
+  for {set depth 0} {$depth < 64} {incr depth} {
+    set driver [driver_of $net]
+    if {$driver == ""} {
+      return [$net getName]
+    }
+    set inst [$driver getInst]
+    set input [expr {[string match ICG* [[$inst getMaster] getName]] ? "CLK" : "A"}]
+    set net [[$inst findITerm $input] getNet]
+  }
+  error "eco_clock: no clock root within 64 cells of [$net getName]"
+}
+
+# The pin that heads a register's branch: the clock gate above it, or under
+# no gate the input of the tree's buffer nearest to it. An SRAM heads its own
+# branch.
+proc branch_head {iterm} {
+  if {[[[$iterm getInst] getMaster] isBlock]} {
+    return $iterm
+  }
+  set net [$iterm getNet]
+  set leaf ""
+  for {set depth 0} {$depth < 64} {incr depth} {
+    set driver [driver_of $net]
+    if {$driver == ""} {
+      return [expr {$leaf == "" ? "" : [$leaf findITerm A]}]
+    }
+    set inst [$driver getInst]
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+      return [$inst findITerm CLK]
+    }
+    if {$leaf == "" && ([string match clkbuf_* [$inst getName]] || [string match clock_split_* [$inst getName]])} {
+      set leaf $inst
+    }
+    set net [[$inst findITerm A] getNet]
+  }
+  error "eco_clock: no clock root within 64 cells of [[$iterm getInst] getName]"
+}
+
+proc head_name {head} {
+  return "[[$head getInst] getName]/[[$head getMTerm] getName]"
+}
+
+# Mean arrival of each branch's registers, an SRAM's own arrival, and a
+# tile's pin arrival with the tile's insertion. Kinds are gate, leaf, sram
+# and tile.
+proc measure {insertion} {
+  set arrivals [dict create]
+  set ::heads [dict create]
+  set ::kinds [dict create]
+  foreach pin [all_registers -clock core_clk -clock_pins] {
+    set cell [[[$pin instance] cell] name]
+    if {$cell == "spa_tile" || [string match ICG* $cell]} continue
+    set head [branch_head [sta::sta_to_db_pin $pin]]
+    if {$head == "" || [root_net [$head getNet]] != "core_clk"} continue
+    set name [head_name $head]
+    dict set ::heads $name $head
+    dict lappend arrivals $name [latest_rise $pin]
+    set master [[$head getInst] getMaster]
+    dict set ::kinds $name [expr {[$master isBlock] ? "sram" : ([string match ICG* [$master getName]] ? "gate" : "leaf")}]
+  }
+  set means [dict create]
+  set ::sizes [dict create]
+  dict for {name values} $arrivals {
+    dict set means $name [expr {[tcl::mathfunc::sum {*}$values] / [llength $values]}]
+    dict set ::sizes $name [llength $values]
+  }
+  foreach pin [get_pins -hierarchical */core_clk] {
+    if {[[[$pin instance] cell] name] != "spa_tile"} continue
+    set head [sta::sta_to_db_pin $pin]
+    set name [head_name $head]
+    dict set ::heads $name $head
+    dict set ::kinds $name tile
+    dict set means $name [expr {[latest_rise $pin] + $insertion}]
+  }
+  return $means
+}
+
+proc tcl::mathfunc::sum {args} {
+  set total 0.0
+  foreach value $args {
+    set total [expr {$total + $value}]
+  }
+  return $total
+}
+
+# The tiles' registers see the tile's own insertion after its pin, taken from
+# its timing model as the middle of its shortest and longest clock tree path.
+set model [open $::env(WORK_HOME)/views/spa_tile_slow.lib]
+set text [read $model]
+close $model
+set paths {}
+foreach type {min_clock_tree_path max_clock_tree_path} {
+  if {![regexp "timing_type : $type;\\s*cell_rise\\(scalar\\) .\\s*values\\(\"(\[0-9.\]+)\"\\)" $text -> value]} {
+    error "eco_clock: no $type in the tile's slow model"
+  }
+  lappend paths $value
+}
+set insertion [expr {([lindex $paths 0] + [lindex $paths 1]) / 2.0}]
+
+set means [measure $insertion]
+
+# A leaf that also drives another leaf's buffer is left as it is, so that
+# the other's delay does not change with it.
+set above [dict create]
+dict for {name head} $::heads {
+  set net [$head getNet]
+  for {set depth 0} {$depth < 64} {incr depth} {
+    set driver [driver_of $net]
+    if {$driver == ""} break
+    set inst [$driver getInst]
+    dict set above "[$inst getName]/A" 1
+    set net [[$inst findITerm [expr {[string match ICG* [[$inst getMaster] getName]] ? "CLK" : "A"}]] getNet]
+  }
+}
+set heads $::heads
+set kinds $::kinds
+set all_means $means
+dict for {name head} $heads {
+  if {[dict exists $above $name]} {
+    dict unset heads $name
+    dict unset means $name
+  }
+}
+
+proc spread {means kinds kind} {
+  set values {}
+  dict for {name mean} $means {
+    if {$kind == "" || [dict get $kinds $name] == $kind} {
+      lappend values $mean
+    }
+  }
+  return [format "%d from %.1f to %.1f ps" [llength $values] [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values]]
+}
+foreach kind {gate leaf sram tile} {
+  puts "Clock ECO: before, $kind branches [spread $means $kinds $kind]"
+}
+
+# TARGET
+# Port budgets count from the mean clock arrival at the top's registers, so
+# the top's branches are brought to one arrival, and the tiles to it. A late
+# branch comes down only as far as its chain of delay buffers allows, so the
+# target is the register-weighted mean that the branches can reach. The tiles
+# can be delayed at their pins but not made earlier, so it is no earlier than
+# the latest tile's register arrival. With the latest tile as the target, the
+# register at the mean, which the budgets count from, stayed at 742 ps, the
+# spill registers came down to about 650 ps, and the neighbour inputs missed
+# by 168.6 ps.
+set pad_ps 27.0
+proc removable_pads {head} {
+  set count 0
+  set net [$head getNet]
+  for {set depth 0} {$depth < 64} {incr depth} {
+    set driver [driver_of $net]
+    if {$driver == "" || ![is_pad [$driver getInst]]} break
+    incr count
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+  return [expr {max(0, $count - 1)}]
+}
+proc is_pad {inst} {
+  set name [$inst getName]
+  return [expr {[string match gate_pad_* $name] || [string match tile_clock_pad_* $name] || [string match clock_eco_* $name]}]
+}
+
+set latest_tile 0.0
+dict for {name mean} $means {
+  if {[dict get $kinds $name] == "tile"} {
+    set latest_tile [expr {max($latest_tile, $mean)}]
+  }
+}
+set target $latest_tile
+for {set round 0} {$round < 20} {incr round} {
+  set total 0.0
+  set count 0
+  dict for {name mean} $all_means {
+    if {[dict get $::kinds $name] == "tile"} continue
+    set reached $mean
+    if {[dict exists $heads $name]} {
+      set floor [expr {$mean - $pad_ps * [removable_pads [dict get $heads $name]]}]
+      set reached [expr {max($target, $floor)}]
+    }
+    set size [dict get $::sizes $name]
+    set total [expr {$total + $reached * $size}]
+    incr count $size
+  }
+  set next [expr {max($latest_tile, $total / $count)}]
+  if {abs($next - $target) < 1.0} break
+  set target $next
+}
+puts [format "Clock ECO: tile insertion %.1f ps, latest tile %.1f ps, target %.1f ps" \
+  $insertion $latest_tile $target]
+
+# A delay buffer of the tree stage's chains adds about 27 ps at SS (BUFx4),
+# and one ahead of a tile's pin about 24 ps (BUFx12).
+set pad_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
+set tile_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
+set tile_ps 24.0
+
+# Takes out up to count buffers from the end of the chain ahead of head.
+proc remove_pads {head count} {
+  set removed 0
+  while {$removed < $count} {
+    set net [$head getNet]
+    set driver [driver_of $net]
+    if {$driver == "" || ![is_pad [$driver getInst]]} break
+    set pad [$driver getInst]
+    set input [[$pad findITerm A] getNet]
+    set above [driver_of $input]
+    if {$above == "" || ![is_pad [$above getInst]]} break
+    foreach iterm [$net getITerms] {
+      if {[$iterm getInst] == $pad} continue
+      $iterm disconnect
+      $iterm connect $input
+    }
+    odb::dbInst_destroy $pad
+    odb::dbNet_destroy $net
+    dict set ::changed [$input getName] 1
+    incr removed
+  }
+  return $removed
+}
+
+# The tree stage holds the clock nets from repair, and the hold stays for
+# the ECO steps that follow.
+hold_clock_nets 0
+remove_fillers
+set before [eco_instance_names]
+set ::changed [dict create]
+set moves [dict create]
+set removed 0
+set added 0
+dict for {name head} $heads {
+  set kind [dict get $kinds $name]
+  set step [expr {$kind == "tile" ? $tile_ps : $pad_ps}]
+  set delta [expr {$target - [dict get $means $name]}]
+  set count [expr {$kind == "tile" ? int(floor($delta / $step)) : int(round($delta / $step))}]
+  if {$count < 0} {
+    set done [remove_pads $head [expr {-$count}]]
+    incr removed $done
+    set count [expr {-$done}]
+  } elseif {$count > 0} {
+    set box [$head getBBox]
+    set y [expr {$kind == "tile" ? [$box yMin] - round(8.0 * $dbu) : [$box yMin]}]
+    set master [expr {$kind == "tile" ? $tile_master : $pad_master}]
+    dict set ::changed [[$head getNet] getName] 1
+    regsub -all {[^A-Za-z0-9]+} $name _ label
+    buffer_before $head $count clock_eco_$label [$box xMin] $y $master
+    incr added $count
+  }
+  dict set moves $name $count
+}
+puts "Clock ECO: $removed delay buffers taken out, $added added"
+
+# Each branch's arrival on the routed top and the buffers that it gains
+# (negative: loses), in the reports folder.
+set report [open $::env(REPORTS_DIR)/eco_clock_branches.rpt w]
+puts $report [format "%-6s %9s %7s  %s" kind "mean ps" buffers branch]
+foreach entry [lsort -real -index 2 [lmap {name mean} $means {list $name [dict get $kinds $name] $mean}]] {
+  lassign $entry name kind mean
+  puts $report [format "%-6s %9.1f %7d  %s" $kind $mean [dict get $moves $name] $name]
+}
+close $report
+
+set new_cells [eco_added_instances $before]
+eco_legalize $new_cells
+foreach inst $new_cells {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net != "NULL" && [$net getSigType] ni {POWER GROUND}} {
+      dict set ::changed [$net getName] 1
+    }
+  }
+}
+
+hold_clock_nets 1
+
+# CHANGED NETS
+set changed_file [open $::env(RESULTS_DIR)/eco_clock_changed.txt w]
+set count 0
+foreach name [dict keys $::changed] {
+  set net [$block findNet $name]
+  if {$net == "NULL"} continue
+  incr count [eco_unroute $net $changed_file]
+}
+close $changed_file
+puts "Clock ECO: $count nets to route"
+
+# The branches are read again on the routed nets, by eco.tcl.
+write_db $::env(RESULTS_DIR)/$::env(ECO_CLOCK_OUTPUT)
