@@ -34,7 +34,7 @@ in the pending list (``signoff/pending``).
      - Per-gate enable flops kept the gated share under 90% (87.9% in a tile)
      - high
      - Leaf enables decoded from existing flops and valids; enable flops only on root gates
-     - gated-share check (``make metrics``) on the final netlists of cluster-route-4 and tile-eco-1: 99.37% over the cluster (tile 99.9%, top 98.0%). The neighbour registers lost their gate after that route (S-2), so the figure is open on the next final top
+     - gated-share check (``make metrics``) on the final netlists of cluster-route-4 and tile-eco-1: 99.37% over the cluster (tile 99.9%, top 98.0%). With the neighbour registers ungated since 6a027ab (S-2), 97.11% over the cluster (tile 99.87%, top 89.5%) on cluster-eco-3 and tile-functional-eco-5; the target is the cluster's
    * - DR-4
      - A registered ``link_out_ready`` halved the output link, and a vector every second step overflowed the FIFO
      - medium
@@ -64,7 +64,7 @@ in the pending list (``signoff/pending``).
      - Four scan chains could not hold a 24-entry tile
      - medium
      - Five chains a tile, at most 48 at the top
-     - scan shift simulation on the final netlists (``make spa_tile-scan-sim`` and ``spa_cluster-scan-sim``): five chains of 473 to 476 flops a tile (tile-eco-1), and all 48 chains of 473 to 880 flops shift over the cluster (cluster-route-4)
+     - scan shift simulation on the final netlists (``make spa_tile-scan-sim`` and ``spa_cluster-scan-sim``): five chains of 473 to 476 flops a tile (tile-eco-1), and all 48 chains of 473 to 880 flops shift over the cluster (cluster-route-4), again with 473 to 879 flops on the final netlist after the top's ECO (cluster-eco-3)
    * - DR-10
      - Neighbour ports accepted spills during this cluster's reset
      - medium
@@ -74,7 +74,7 @@ in the pending list (``signoff/pending``).
      - The top's IR share could not hold over the tile row with one source point a bump
      - high
      - 2.0% top and 0.4% tile; bumps feed M9 over 16 um pads; M8 and M9 straps lined up with the bumps
-     - ``signoff`` ir at both levels and IR maps of both rails (``make spa_tile-ir-maps`` and ``spa_cluster-ir-maps``). Tile: 0.228% on VDD and 0.248% on VSS against 0.4% (tile-eco-2). Top: VDD 3.43% against 2.0%, a miss, and VSS 1.57% (cluster-route-4). With the tile's drop and at 1.25 times the power, 4.29% and 1.96% against 3%
+     - ``signoff`` ir at both levels and IR maps of both rails (``make spa_tile-ir-maps`` and ``spa_cluster-ir-maps``). Tile: 0.228% on VDD and 0.248% on VSS against 0.4% (tile-eco-2). Top: VDD 3.43% against 2.0%, a miss, and VSS 1.57% (cluster-route-4); after the grid's halos were narrowed, VDD 1.11% and VSS 2.27%, a miss on the first row above the tiles, whose north halo is narrowed for the next floorplan (cluster-route-6 and cluster-eco-3). With the tile's drop and at 1.25 times the power, 1.68% and 2.84% against 3% (cluster-route-6)
    * - DR-12
      - SRAM power was counted twice
      - medium
@@ -104,7 +104,7 @@ in the pending list (``signoff/pending``).
      - The neighbour input path has about 250 ps less than the tile's spill output path for the same distance and select
      - medium
      - Measured first: -330 ps at the first top placement, -237 ps at the second and -361 ps after its clock tree, at the clock gate of the register above the farthest tile. The neighbour inputs now go to a neighbour register for each tile at the spine centre, merged into ``spill_in`` after the registers, with the same latencies and collision outcomes
-     - bench ``spills``, ``latency`` and ``neighbour`` (latencies and collisions). Top timing after the change: the placed top's worst path was -26.1 ps, within the margin (cluster-place-5), then the gate enables missed by 191 ps after the tree (cluster-cts-6, see S-2). On the routed top, flat timing missed by 192.4 ps from a neighbour register to tile 7's ``spill_in_tag`` (cluster-route-4). After the rebuild's tree, 584 neighbour-register endpoints miss on placement parasitics (cluster-cts-8). Open on the next routed top
+     - bench ``spills``, ``latency`` and ``neighbour`` (latencies and collisions). Top timing after the change: the placed top's worst path was -26.1 ps, within the margin (cluster-place-5), then the gate enables missed by 191 ps after the tree (cluster-cts-6, see S-2). On the routed top, flat timing missed by 192.4 ps from a neighbour register to tile 7's ``spill_in_tag`` (cluster-route-4). After the rebuild's tree, 584 neighbour-register endpoints miss on placement parasitics (cluster-cts-8). On the routed top after its ECO, sign-off misses by 71.5 ps from the neighbour pins to the neighbour registers, 521 of its 640 failing endpoints (cluster-eco-3). Open
 
 The neighbour registers (the fix of R-5) change the spill network, so they
 were reviewed the same way, by a reviewer who had only the requirements, the
@@ -125,7 +125,7 @@ in every output and cycle. The cases below were shown on the placed top.
      - From the neighbour register at the centre to tile 0's ``spill_in`` is about 400 um. The pin is reached at 405 ps with the flow's mean wire, 345 ps on M4 and 288 ps on M6, against the 350 ps budget, and the tile has about 50 ps of slack behind it
      - high
      - Global routing assigns layers by resistance, so that the long spine nets take M6 and M7
-     - flat timing on the routed top missed on this path by 192.4 ps, from a neighbour register to tile 7's ``spill_in_tag`` (cluster-route-4). Resistance-aware layers took a trial global route from -338.7 ps to +0.5 ps (cluster-trial-grt-2 and -3), and the rebuild's global route reads -4.1 ps in the flow's view, an estimate (cluster-grt-8). Open until that route is finished and timed
+     - flat timing on the routed top missed on this path by 192.4 ps, from a neighbour register to tile 7's ``spill_in_tag`` (cluster-route-4). Resistance-aware layers took a trial global route from -338.7 ps to +0.5 ps (cluster-trial-grt-2 and -3), and the rebuild's global route reads -4.1 ps in the flow's view, an estimate (cluster-grt-8). On the routed top the register-to-tile half missed by 178.3 ps with the neighbour registers clocked late (cluster-route-6); with the clock balanced again by the ECO it passes, and the miss moved to the pin-to-register half (R-5, cluster-eco-3)
    * - S-2
      - Every neighbour register takes both pins, so one pin is always half the die away from its clock gate, whose clock arrives ahead of the registers
      - high

@@ -682,6 +682,46 @@ commit whose files made the run.
      - 5 after pass 9 (43,831 after pass 0), on M3 beside the grid
      - not read
      - 36c8876
+   * - cluster-route-6 sign-off
+     - spa_cluster
+     - ``signoff run`` timing, power and IR groups on the route's final files, before the ECO
+     - -178.3 core (sign-off)
+     - -3.899 (sign-off)
+     - -131.8 SS, -116.4 FF (sign-off)
+     - 0 (cluster-grt-12)
+     - 5 (route)
+     - not read
+     - 36c8876
+   * - cluster-eco-1
+     - spa_cluster
+     - ECO without the clock step: 100 faster cells, 1,778 delay cells; its route stopped at 432 markers after nine passes
+     - -105.1 (flow, after the swaps)
+     - not read
+     - -83.1 (flow, estimate before the route)
+     - not run
+     - 432 (ECO route, pass 9)
+     - not read
+     - aaf04b0
+   * - cluster-eco-2
+     - spa_cluster
+     - clock ECO to the latest tile (681.4 ps), routed; 102 faster cells, 668 delay cells; stopped for cluster-eco-3
+     - -144.8 (flow, after the swaps)
+     - not read
+     - -54.4 (flow, estimate before the route)
+     - not run
+     - 1 (clock route)
+     - not read
+     - d1134d2 with the target of the latest tile
+   * - cluster-eco-3
+     - spa_cluster
+     - ECO of d1134d2: clock step to the register mean (692.6 ps), 101 faster cells, 16 slew buffers, 603 delay cells, routed with 55 markers left; judged by ``signoff run`` in groups
+     - -71.5 core (sign-off)
+     - -14.53 (sign-off)
+     - -35.5 FF, SS passes (sign-off)
+     - 0 (cluster-grt-12)
+     - 55 (ECO route)
+     - 10,103 (sign-off)
+     - d1134d2
 
 Records:
 
@@ -714,3 +754,7 @@ Records:
 - ``top-eco-and-first-passes.rst``: the second rebuild on a new machine,
   where a trial top's detailed routing markers lie, the top's ECO stage and
   its test on a copy of the tile, and the route stage split in two.
+- ``routed-top-clock-eco.rst``: sign-off's timing and IR groups on the
+  routed top, the clock arrivals on its routed wires, the ECO's clock step
+  that balances the branches again, and the causes of the spill network's
+  setup miss and of the VSS drop above the tiles.

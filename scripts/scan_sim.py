@@ -68,6 +68,10 @@ def write_cell_models(masters, defined, path):
             missing.append(master)
             continue
         twin = f"{cell.group(1)}_ASAP7_75t_R"
+        # The flow takes the top's clock gates to ICGx4, which behaves as
+        # the bench's ICGx1.
+        if twin not in own and twin.startswith("ICG"):
+            twin = "ICGx1_ASAP7_75t_R"
         if twin in own:
             text = own[twin]
         elif twin in kit and "altos_" not in kit[twin] and "delayed_" not in kit[twin]:

@@ -51,3 +51,15 @@ gui::set_display_controls "Nets/Ground" visible true
 gui::set_display_controls "Shape Types/Routing/*" visible true
 save_image -area $whole -width 2400 $::env(IMAGE_DIR)/${name}_power.png
 save_image -area [list 0 0 130 130] -width 1600 $::env(IMAGE_DIR)/${name}_power_corner.png
+
+# SIGNAL ROUTING
+# Signal and clock wires over the macros' outlines, without the grid, for
+# a routed database.
+gui::set_display_controls "*" visible false
+gui::set_display_controls "Layers/*" visible true
+gui::set_display_controls "Nets/*" visible true
+gui::set_display_controls "Nets/Power" visible false
+gui::set_display_controls "Nets/Ground" visible false
+gui::set_display_controls "Shape Types/Routing/*" visible true
+gui::set_display_controls "Instances/Macro" visible true
+save_image -area $whole -width 1400 $::env(IMAGE_DIR)/${name}_routing.png
