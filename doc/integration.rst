@@ -66,26 +66,29 @@ under it. The M8 straps, 1.6 um wide every 10 um for each rail, are lined up
 with the bump rows. The IR analysis feeds each rail at twelve points on the
 M9 straps under each pad.
 
-Power at TT in the power-virus workload, on the routed top of cluster-route-4:
+Power at TT in the power-virus workload, on the routed top after its ECO
+(cluster-eco-3):
 
 ======================================= ==================== ===============================
 Figure                                  Value                Run
 ======================================= ==================== ===============================
-cluster, sustained                      229 mW               sign-off on cluster-route-4
-cluster at 1.25 times, the IR basis     286 mW               derived from the above
-tile standard cells, each of eight      12.31 mW             tile-eco-2
-top standard cells                      39.9 mW              cluster-route-4
-SRAMs, each 256x256 / each 256x64       5.00 to 5.04 mW /    ``make spa_cluster-sram-power``
-                                        2.55 to 2.61 mW      on cluster-route-4
-idle to sustained, standard cells       3.62% (top 8.22%,    ``make spa_cluster-idle-power``
-                                        tile 1.75%)          on cluster-route-4
+cluster, sustained                      232.3 mW             sign-off on cluster-eco-3
+cluster at 1.25 times, the IR basis     290 mW               derived from the above
+tile standard cells, each of eight      12.31 mW             tile-functional-eco-5
+top standard cells                      42.7 mW              ``make spa_cluster-idle-power``
+                                                             on cluster-eco-3
+SRAMs, each 256x256 / each 256x64       5.02 to 5.05 mW /    ``make spa_cluster-sram-power``
+                                        2.59 to 2.67 mW      on cluster-eco-3
+idle to sustained, standard cells       4.97% (top 12.40%,   ``make spa_cluster-idle-power``
+                                        tile 1.75%)          on cluster-eco-3
 ======================================= ==================== ===============================
 
 Idle is the bench's ``idle`` run: clocks running, every tile halted awaiting
-the host. From the figures above, its standard-cell power comes to about
-5.0 mW (top 3.3 mW, tiles 8 x 0.216 mW). SRAM power in idle was not
-measured. On the same top, 99.37% of the cluster's flops are behind a clock
-gate (``make metrics``).
+the host. Its standard-cell power comes to 7.0 mW (top 5.3 mW, tiles
+8 x 0.216 mW). SRAM power in idle was not measured. On the same top,
+97.11% of the cluster's flops are behind a clock gate (``make metrics``):
+99.87% in a tile and 89.5% in the top, whose neighbour registers have no
+gate.
 
 Static IR drop at 1.25 times the workload must stay within 3% per rail from
 the bump pads to the cells. It is shared out as 2.0% for the top and 0.4%
@@ -96,17 +99,16 @@ to them.
 ===================================== ======= ============= ============= ================================
 Drop                                  Limit   VDD           VSS           Run
 ===================================== ======= ============= ============= ================================
-tile, its pins to its cells           0.4%    0.228%        0.248%        tile-eco-2
-top, pads to tile pins and top cells  2.0%    3.43% (24 mV) 1.57%         sign-off on cluster-route-4
-both levels at 1.25 times the power   3%      4.29%         1.96%         ``make spa_cluster-ir-maps`` on
-                                                                          cluster-route-4
+tile, its pins to its cells           0.4%    0.228%        0.248%        tile-eco-2, tile-functional-eco-4
+top, pads to tile pins and top cells  2.0%    1.11%         2.27%         sign-off on cluster-eco-3
+both levels at 1.25 times the power   3%      1.68%         2.84%         ``make spa_cluster-ir-maps`` on
+                                                                          cluster-eco-3
 ===================================== ======= ============= ============= ================================
 
-So on the last routed top VSS leaves 1.04 points of the 3% unused, and VDD
-is 1.29 points over, with nothing left for the chip. The worst VDD drop sat
-at a root clock buffer beside the clock port, in the rows between the tiles
-and the instruction SRAMs. The delay chains there have been spread along the
-row since, and the figures on the final top are open.
+So VDD leaves 1.32 points of the 3% to the chip and VSS 0.16 points. The
+worst VSS drop sits on the rail of the first row above tile 4, which the
+tile grid's north halo leaves without via stacks. The grid of the next
+floorplan closes that gap, and the figures will be measured again then.
 
 Clocks
 ------
@@ -116,8 +118,9 @@ and are asynchronous. Both run at 100 MHz in scan shift. Port budgets count
 from the mean clock arrival at the cluster's registers, so the chip must
 balance each cluster's clock pin against its insertion. The hand-off timing
 models of cluster-route-4 gave a largest clock tree path of 846, 642 and
-534 ps at SS, TT and FF. Sign-off read a port-register skew of 117 ps at SS
-on that top against 62.5 ps, so the spread around the mean is open too.
+534 ps at SS, TT and FF; they have not been written for a later top. On
+cluster-eco-3 the mean register arrival at SS is 692.8 ps, and sign-off's
+port-register skew is within 62.5 ps at SS, TT and FF.
 
 Neighbour spills
 ----------------
@@ -330,18 +333,16 @@ What this means for the chip:
 Open
 ----
 
-- The cluster is not signed off. On cluster-route-4 sign-off found setup
-  -369.6 ps and hold -90.6 ps, 2,767 pins over the slew limit, port skew of
-  117 ps and VDD drop of 3.43%. Flat timing across both levels read -369.6 ps
-  setup and -110.3 ps hold at SS.
-- The current top has been routed globally (cluster-grt-8, -4.1 ps setup and
-  -7.7 ps hold in the flow's view) and its detailed route has not finished.
-- Power, IR, scan and gated-flop figures come from cluster-route-4, which
-  came before the neighbour registers lost their clock gate and before the
-  clock network changes. Each is open on the final top.
-- The four-state reset check leaves every tile's ``state_req_write``
-  unknown after reset when the SRAM models drive unknown data while idle.
-  No cluster port goes unknown.
+- The cluster is not signed off. On the latest top (cluster-eco-3) sign-off
+  reads setup -71.5 ps at SS, most of it from the neighbour spill inputs to
+  the destination registers, hold -35.5 ps at FF at two scan inputs, 91
+  pins over the slew limit, four clock pins over the clock slew limit at
+  TT, VSS drop over the top's share, and 55 routing markers left by its
+  ECO. Flat timing across both levels reads -67.7 ps setup at SS and
+  -35.5 ps hold at FF.
+- The neighbour spill inputs therefore need about 70 ps more inside the
+  cluster than the 560 ps budget leaves at SS. Until that is closed, a chip
+  that uses the whole budget on them does not meet timing at SS.
 - The SRAM views are typical only, so SRAM timing and power are estimates.
 - The hand-off views were written once, from cluster-route-4, and will be
   written again from the final top (Tailwind-SPA release 1.0 notes).

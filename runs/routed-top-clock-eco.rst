@@ -165,6 +165,7 @@ hold endpoints missing, FF           677             2
 port skew, SS                        130.8 ps        passes
 pins over the slew limit, SS         202             91
 VDD drop                             1.11%           1.11%
+VSS drop                             2.27%           2.27%
 power in the workload                232.0 mW        232.3 mW
 ==================================== =============== ===============
 
