@@ -217,5 +217,6 @@ M5 straps stop at 198.16 um (VDD's at 197.89 um) and that rail has no
 stack across the tile's 110 um width. It is fed from the channels at its
 ends, and the clock and repeater buffers of that row drop 15.9 mV on it.
 The south side had the same fault and was given a 0.5 um halo. The north
-side now has 0.5 um too, in the grid of the next floorplan; it is not in
-the database judged here.
+side now has 0.5 um too. A floorplan made with it in a scratch folder
+brings the VSS straps down to 197.62 um, onto that rail. No top has been
+placed and routed with it yet, so the drop on it is not measured.

@@ -52,6 +52,9 @@ add_pdn_connect -grid sram -layers {M4 M5}
 # TILES
 # Each tile's supply pins are its M6 straps, joined from the M7 straps above.
 # The south halo of 0.5 um lets the M5 straps reach the top rail of the
-# band under the tile, which had no stack with 1 um.
-define_pdn_grid -name tile -voltage_domains CORE -macro -cells spa_tile -halo {1.0 0.5 1.0 1.0}
+# band under the tile, which had no stack with 1 um. The north side is the
+# same: with 1 um there, the M5 straps stopped at 198.16 um, the VSS rail of
+# the first row above the tiles (197.64 um) had no stack over a tile's width,
+# and the top's worst VSS drop sat on it (2.27% on cluster-route-6).
+define_pdn_grid -name tile -voltage_domains CORE -macro -cells spa_tile -halo {1.0 0.5 1.0 0.5}
 add_pdn_connect -grid tile -layers {M6 M7} -cut_pitch {0.078 0.078}
