@@ -203,7 +203,11 @@ before the tile's own 304.5 ps of input setup. The neighbour input to the
 farthest register crosses 540 um and the 11-to-1 select in 635 ps, against
 the 623 ps that the 560 ps budget leaves. With the clock balanced again
 (cluster-eco-3), the register-to-tile half passes and the pin-to-register
-half misses by 71.5 ps. Moving the registers toward the pins, useful skew
+half misses by 71.5 ps. The register-to-tile half keeps +45.2 ps at its
+worst (destination[0]'s neighbour register to tile 0's ``spill_in_tag[2]``),
+so clocking the neighbour registers about 40 ps later would take the
+pin-to-register half to about -30 ps. Moving the registers toward the
+pins, useful skew
 between the two halves, a setup margin at global route for the spine's
 buses, and wider spacing for them on M6 and M7 are the next things to try;
 none has been run.
