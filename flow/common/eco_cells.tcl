@@ -1,6 +1,22 @@
 # ECO CELLS
 # Shared by the ECO steps that add cells to a routed database.
 
+# A routed database with one mode's constraints and its propagated clocks,
+# timed on parasitics extracted from its wires. They reach the timer only
+# through a SPEF read for each corner. Scan enable is held as the mode's SDC
+# has it, not left free as the implementation flow leaves it.
+proc eco_load_extracted {odb sdc spef} {
+  unset -nocomplain ::env(FLOW_SCAN_EN_FREE)
+  set ::clock_tree_built 1
+  load_design $odb $sdc
+  set_propagated_clock [all_clocks]
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $::env(RESULTS_DIR)/$spef
+  foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $::env(RESULTS_DIR)/$spef
+  }
+}
+
 # The instance names of a block, to find the cells that a step adds.
 # insert_buffer appends a number to each name that it is given, so new cells
 # are found by comparison.
@@ -56,4 +72,15 @@ proc eco_unroute {net changed_file} {
   }
   puts $changed_file [$net getName]
   return 1
+}
+
+# Every signal net on the given new cells loses its wire. Returns the count.
+proc eco_unroute_cells {added changed_file} {
+  set count 0
+  foreach inst $added {
+    foreach iterm [$inst getITerms] {
+      incr count [eco_unroute [$iterm getNet] $changed_file]
+    }
+  }
+  return $count
 }

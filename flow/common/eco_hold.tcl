@@ -10,18 +10,7 @@ source $::env(SCRIPTS_DIR)/load.tcl
 source [file dirname [info script]]/eco_cells.tcl
 
 set mode $::env(ECO_MODE)
-unset -nocomplain ::env(FLOW_SCAN_EN_FREE)
-set ::clock_tree_built 1
-load_design $::env(ECO_HOLD_INPUT) eco_$mode.sdc
-set_propagated_clock [all_clocks]
-
-# Extracted parasitics reach the timer only through a SPEF read for each
-# corner.
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $::env(RESULTS_DIR)/eco_hold_$mode.spef
-foreach corner $::env(CORNERS) {
-  read_spef -corner $corner $::env(RESULTS_DIR)/eco_hold_$mode.spef
-}
+eco_load_extracted $::env(ECO_HOLD_INPUT) eco_$mode.sdc eco_hold_$mode.spef
 
 puts "Hold ECO ($mode): before"
 report_worst_slack -min
@@ -88,12 +77,7 @@ eco_legalize $added
 # CHANGED NETS
 # Every net on a new cell loses its wire, to be routed again.
 set changed_file [open $::env(RESULTS_DIR)/eco_hold_changed.txt a]
-set changed 0
-foreach inst $added {
-  foreach iterm [$inst getITerms] {
-    incr changed [eco_unroute [$iterm getNet] $changed_file]
-  }
-}
+set changed [eco_unroute_cells $added $changed_file]
 
 # MARKERS LEFT BY THE ROUTE
 # The signal nets that the detailed route, or an earlier ECO route, left

@@ -8,16 +8,7 @@ source [file dirname [info script]]/orfs_env.tcl
 source $::env(SCRIPTS_DIR)/load.tcl
 source [file dirname [info script]]/eco_cells.tcl
 
-unset -nocomplain ::env(FLOW_SCAN_EN_FREE)
-set ::clock_tree_built 1
-load_design $::env(ECO_SLEW_INPUT) eco_func.sdc
-set_propagated_clock [all_clocks]
-
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $::env(RESULTS_DIR)/eco_slew.spef
-foreach corner $::env(CORNERS) {
-  read_spef -corner $corner $::env(RESULTS_DIR)/eco_slew.spef
-}
+eco_load_extracted $::env(ECO_SLEW_INPUT) eco_func.sdc eco_slew.spef
 
 puts "Slew ECO: before"
 report_check_types -max_slew -violators
@@ -81,12 +72,7 @@ puts "Slew ECO: $restored resized cells restored to their own size"
 set added [eco_added_instances $before]
 eco_legalize $added
 set changed_file [open $::env(RESULTS_DIR)/eco_hold_changed.txt a]
-set changed 0
-foreach inst $added {
-  foreach iterm [$inst getITerms] {
-    incr changed [eco_unroute [$iterm getNet] $changed_file]
-  }
-}
+set changed [eco_unroute_cells $added $changed_file]
 close $changed_file
 puts "Slew ECO: [llength $added] buffers, $changed net ends to route"
 

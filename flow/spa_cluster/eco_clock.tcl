@@ -16,16 +16,7 @@ source $::env(SCRIPTS_DIR)/load.tcl
 source [file dirname [info script]]/../common/eco_cells.tcl
 source [file dirname [info script]]/clock_buffers.tcl
 
-unset -nocomplain ::env(FLOW_SCAN_EN_FREE)
-set ::clock_tree_built 1
-load_design $::env(ECO_CLOCK_INPUT) eco_func.sdc
-set_propagated_clock [all_clocks]
-
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $::env(RESULTS_DIR)/eco_clock.spef
-foreach corner $::env(CORNERS) {
-  read_spef -corner $corner $::env(RESULTS_DIR)/eco_clock.spef
-}
+eco_load_extracted $::env(ECO_CLOCK_INPUT) eco_func.sdc eco_clock.spef
 
 puts "Clock ECO: before"
 report_worst_slack -max
@@ -108,7 +99,7 @@ proc measure {insertion} {
   set means [dict create]
   set ::sizes [dict create]
   dict for {name values} $arrivals {
-    dict set means $name [expr {[tcl::mathfunc::sum {*}$values] / [llength $values]}]
+    dict set means $name [expr {[tcl::mathop::+ 0.0 {*}$values] / [llength $values]}]
     dict set ::sizes $name [llength $values]
   }
   foreach pin [get_pins -hierarchical */core_clk] {
@@ -120,14 +111,6 @@ proc measure {insertion} {
     dict set means $name [expr {[latest_rise $pin] + $insertion}]
   }
   return $means
-}
-
-proc tcl::mathfunc::sum {args} {
-  set total 0.0
-  foreach value $args {
-    set total [expr {$total + $value}]
-  }
-  return $total
 }
 
 # The tiles' registers see the tile's own insertion after its pin, taken from
