@@ -338,7 +338,7 @@ Open
   the destination registers, hold -35.5 ps at FF at two scan inputs, 91
   pins over the slew limit, four clock pins over the clock slew limit at
   TT, VSS drop over the top's share, and 55 routing markers left by its
-  ECO. Flat timing across both levels reads -67.7 ps setup at SS and
+  ECO, which LVS finds as shorts. Flat timing across both levels reads -67.7 ps setup at SS and
   -35.5 ps hold at FF.
 - The neighbour spill inputs therefore need about 70 ps more inside the
   cluster than the 560 ps budget leaves at SS. Until that is closed, a chip

@@ -143,6 +143,8 @@ side by side, each ``--only`` with its own ``--out``::
                       475,440 um2 (at most 476,000) in the layout group and
                       128 slice operations a cycle in the bench group
     OPEN  record      no row for the top yet
+    FAIL  lvs         37 shorts, the ECO route's markers among them, and 5 M2
+                      shapes of the database missing from the GDS
 
 Of the 640 setup misses, 521 run from the neighbour inputs to the
 destination registers' neighbour halves, 110 from the tiles'
@@ -176,7 +178,10 @@ of the result and dropped. Routing the 85 nets that the markers name, held
 ones too, with the rest held, left 45 markers after ten passes. Freeing as
 well every held net with a shape within 1 um of a marker freed 2,945 nets,
 and the first pass ended with 11,174 markers, so that run was stopped.
-Sign-off's routing check was not run on this top.
+Sign-off's routing check was not run on this top, and its DRC deck was
+stopped after 20 of its 961 windows (8 minutes), since the markers already
+fail it. LVS ran last, alone, because two earlier attempts beside other
+runs were stopped by the machine's memory at 17 and 28 GB.
 
 cluster-eco-1, the ECO without the clock step, put 1,778 delay cells in for
 hold, most of them to mend the spread, and its route did not converge:
