@@ -344,5 +344,6 @@ Open
   cluster than the 560 ps budget leaves at SS. Until that is closed, a chip
   that uses the whole budget on them does not meet timing at SS.
 - The SRAM views are typical only, so SRAM timing and power are estimates.
-- The hand-off views were written once, from cluster-route-4, and will be
-  written again from the final top (Tailwind-SPA release 1.0 notes).
+- The hand-off views were last written from cluster-eco-3, which is not
+  signed off, and will be written again from the final top (Tailwind-SPA
+  release 1.0 notes).

@@ -71,37 +71,33 @@ awaiting the host.
 Known limits
 ------------
 
-The figures below are from the last routed top, cluster-route-4, unless a
-line says otherwise. That top came before the neighbour registers lost their
-clock gate and before the clock network changes, so none of them is a
-figure of the release.
+The figures below are from the latest routed top, cluster-eco-3 (the route
+of cluster-route-6 through its ECO stage at d1134d2), which is not signed
+off. The grid change that came after it has not been built.
 
-- Setup misses by 369.6 ps at SS (894 endpoints, a state request register
-  to a state SRAM's write data) and hold by 90.6 ps at SS, TT and FF (a
-  tile's ``spill_out`` to its destination register).
-- 2,767 pins are over the 320 ps slew limit at SS, and one pin is over its
-  capacitance limit. The tree stage and global route now repair both.
-- Port-register skew is 117 ps at SS against 62.5 ps, and clock slew
-  281 ps at TT on 50 pins against 60 ps.
-- Static IR drop on VDD is 3.43% at the top against 2.0%, and 4.29% with the
-  tile's drop at 1.25 times the power against 3%. VSS passes (1.57% and
-  1.96%).
-- Flat timing across both levels misses by 369.6 ps for setup and 110.3 ps
-  for hold at SS, and by 99.4 ps for hold at FF.
-- The four-state reset check leaves every tile's ``state_req_write``
-  unknown after reset when the SRAM models drive unknown data while idle.
-  No cluster port goes unknown.
+- Setup misses by 71.5 ps at SS (640 endpoints; 521 from the neighbour
+  spill inputs to the destination registers, 110 from the tiles'
+  ``spill_out_tag`` to far destination registers, 11 from the state BIST
+  engine to the state SRAMs). Hold passes at SS and misses by 35.5 ps at FF
+  at two scan inputs.
+- 91 pins are over the 320 ps slew limit at SS, and four clock pins over
+  the 60 ps clock slew limit at TT. Port-register skew is within its limit.
+- Static IR drop on VSS is 2.27% at the top against its 2.0% share, on the
+  first row above tile 4; VDD is 1.11%. With the tile's drop at 1.25 times
+  the power, VDD reads 1.68% and VSS 2.84% against 3%.
+- The ECO's route left 55 markers, which LVS finds as 37 shorts, so routing,
+  DRC and LVS fail on this top.
+- Flat timing across both levels misses by 67.7 ps for setup at SS and by
+  35.5 ps for hold at FF.
 - The top has no row yet in ``runs/signoff.csv``, which sign-off's record
   check asks for.
-- The current top (cluster-grt-8) has been routed globally only, with
-  -4.1 ps setup and -7.7 ps hold in the flow's own view, an estimate.
 - The SRAM views are typical only, so SRAM timing carries 10% derates and
-  SRAM power is an estimate. The 256x64 macros draw 2.55 to 2.61 mW from
+  SRAM power is an estimate. The 256x64 macros draw 2.59 to 2.67 mW from
   their Liberty alone, over the plan's 2 mW, and are counted at that figure.
 - The SDCs read ``/opt/signoff/sdc.tcl`` to count port budgets from the mean
   clock arrival, so they do not read in a tool set without that file.
-- The bench has no run with a faulty macro, so the BIST fail bits are not
-  shown by simulation. Its other weaknesses are listed in the verification
-  note (Verification, section "Known weaknesses").
+- The bench's other weaknesses are listed in the verification note
+  (Verification, section "Known weaknesses").
 - ``make signoff`` has not yet been run whole from a clean checkout. The
-  hand-off views were written once, from the files of cluster-route-4.
+  hand-off views were last written from cluster-eco-3 and read back with
+  ``make spa_cluster-handoff-check``.
