@@ -722,6 +722,16 @@ commit whose files made the run.
      - 55 (ECO route)
      - 10,103 (sign-off)
      - d1134d2
+   * - cluster-eco-skew-1
+     - spa_cluster
+     - scratch clock step with 40 ps useful skew at the neighbour registers on a copy of the routed top, routed; flow's view before the faster cells
+     - -158.0 (flow)
+     - -32.08 (flow; -48.08 without the skew)
+     - -74.8 (flow)
+     - not run
+     - 6 (clock route)
+     - not read
+     - ab09a7a with the skew
 
 Records:
 

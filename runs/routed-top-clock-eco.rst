@@ -217,6 +217,30 @@ between the two halves, a setup margin at global route for the spine's
 buses, and wider spacing for them on M6 and M7 are the next things to try;
 none has been run.
 
+Useful skew at the neighbour registers (cluster-eco-skew-1)
+-----------------------------------------------------------
+
+The clock step can now clock the branches made mostly of neighbour
+registers later than the target (``CLUSTER_ECO_CLOCK_SKEW_PS``, 40 ps).
+On a copy of the routed top, 44 such branches were found; the step took
+193 buffers out and put 102 in, and the changed nets were routed with six
+markers left. Read in the flow's view before the faster cells, against the
+same reading of cluster-eco-3's routed clock:
+
+=================================== ================ ================
+Flow's view, SS, before the swaps   cluster-eco-3    with 40 ps skew
+=================================== ================ ================
+worst setup                         -158.0 ps        -158.0 ps
+total negative slack                -48.08 ns        -32.08 ns
+neighbour register endpoints        566              181
+register-to-tile endpoints          1                2
+worst hold                          -74.8 ps         -74.8 ps
+=================================== ================ ================
+
+The worst path is elsewhere and did not move, and the ECO's faster cells
+take it to -65 ps on cluster-eco-3. The skew is now part of the ECO
+stage, but no whole ECO has run with it.
+
 VSS drop above the tiles
 ------------------------
 

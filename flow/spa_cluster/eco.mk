@@ -19,6 +19,11 @@ CLUSTER_ECO_SETUP_MARGIN ?= 10
 CLUSTER_ECO_HOLD_MARGIN ?= 8
 CLUSTER_ECO_HOLD_ROUNDS ?= 3
 
+# The neighbour registers' branches are clocked this much after the others
+# (eco_clock.tcl, useful skew).
+CLUSTER_ECO_CLOCK_SKEW_PATTERN ?= u_spill/destination*u_neighbour/*
+CLUSTER_ECO_CLOCK_SKEW_PS ?= 40
+
 # The nets of the delay cells are short, and the long nets that feed them
 # keep the top's layers.
 CLUSTER_ECO_ROUTE_LAYERS ?= M2-M7
@@ -37,6 +42,7 @@ $(eval $(call flow_stage,spa_cluster,eco,final,))
 cluster_eco_env = VARS_TCL=$(spa_cluster_eco_objects)/vars.tcl \
   ECO_MAX_SLEW_PS=$(CLUSTER_ECO_MAX_SLEW_PS) ECO_SLEW_MARGIN=$(CLUSTER_ECO_SLEW_MARGIN) \
   ECO_SLEW_REPAIR_PS=$(CLUSTER_ECO_SLEW_REPAIR_PS) \
+  ECO_CLOCK_SKEW_PATTERN='$(CLUSTER_ECO_CLOCK_SKEW_PATTERN)' ECO_CLOCK_SKEW_PS=$(CLUSTER_ECO_CLOCK_SKEW_PS) \
   ECO_SETUP_MARGIN=$(CLUSTER_ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(CLUSTER_ECO_HOLD_MARGIN) \
   ECO_HOLD_ROUNDS=$(CLUSTER_ECO_HOLD_ROUNDS)
 cluster_eco_openroad = $(OPENROAD) -no_init -exit -threads $(NUM_CORES) \

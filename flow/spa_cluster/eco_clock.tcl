@@ -83,6 +83,7 @@ proc head_name {head} {
 # and tile.
 proc measure {insertion} {
   set arrivals [dict create]
+  set ::skewed [dict create]
   set ::heads [dict create]
   set ::kinds [dict create]
   foreach pin [all_registers -clock core_clk -clock_pins] {
@@ -93,6 +94,9 @@ proc measure {insertion} {
     set name [head_name $head]
     dict set ::heads $name $head
     dict lappend arrivals $name [latest_rise $pin]
+    if {[string match $::env(ECO_CLOCK_SKEW_PATTERN) [get_full_name [$pin instance]]]} {
+      dict incr ::skewed $name
+    }
     set master [[$head getInst] getMaster]
     dict set ::kinds $name [expr {[$master isBlock] ? "sram" : ([string match ICG* [$master getName]] ? "gate" : "leaf")}]
   }
@@ -259,10 +263,27 @@ set ::changed [dict create]
 set moves [dict create]
 set removed 0
 set added 0
+# USEFUL SKEW
+# The neighbour registers take the east and west spill inputs, whose budget
+# counts from the mean arrival, and drive the tiles' spill_in pins. On
+# cluster-eco-3 the inputs missed setup by 71.5 ps while the paths on to the
+# tiles kept 45.2 ps, so a branch made mostly of these registers is clocked
+# later than the target by ECO_CLOCK_SKEW_PS.
+set late [dict create]
+dict for {name count} $::skewed {
+  if {[dict exists $heads $name] && 2 * $count > [dict get $::sizes $name]} {
+    dict set late $name 1
+  }
+}
+puts "Clock ECO: [dict size $late] branches of $::env(ECO_CLOCK_SKEW_PATTERN) clocked $::env(ECO_CLOCK_SKEW_PS) ps late"
+
 dict for {name head} $heads {
   set kind [dict get $kinds $name]
   set step [expr {$kind == "tile" ? $tile_ps : $pad_ps}]
   set delta [expr {$target - [dict get $means $name]}]
+  if {[dict exists $late $name]} {
+    set delta [expr {$delta + $::env(ECO_CLOCK_SKEW_PS)}]
+  }
   set count [expr {$kind == "tile" ? int(floor($delta / $step)) : int(round($delta / $step))}]
   if {$count < 0} {
     set done [remove_pads $head [expr {-$count}]]
