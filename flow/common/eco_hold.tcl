@@ -58,6 +58,7 @@ for {set round 0} {$round < $::env(ECO_HOLD_ROUNDS)} {incr round} {
       }
     }
     if {$setup ne "" && $setup < $cost + $setup_margin} {
+      puts [format "Hold ECO ($mode): %s left, hold %.1f ps, setup %.1f ps" $name $slack $setup]
       incr skipped
       continue
     }

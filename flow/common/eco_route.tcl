@@ -1,7 +1,9 @@
 # ECO ROUTE
 # Every net but the changed ones comes in held as special wiring
 # (scripts/eco_hold_routes.py), so that the detailed router routes only the
-# changed nets and keeps the rest as it is.
+# changed nets and keeps the rest as it is. With ECO_ROUTE_REROUTED, only
+# the clock nets are held, and the other signal nets are routed again from
+# the guides of the first global route.
 source [file dirname [info script]]/orfs_env.tcl
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design $::env(ECO_ROUTE_INPUT) $::env(ECO_ROUTE_SDC)
@@ -21,6 +23,23 @@ source $::env(PRE_GLOBAL_ROUTE_TCL)
 set_routing_layers -signal $::env(ECO_ROUTE_LAYERS) -clock $::env(ECO_ROUTE_LAYERS)
 global_route -allow_congestion -verbose
 
+# Signal nets routed again from their first guides are regular from here.
+set rerouted 0
+if {[info exists ::env(ECO_ROUTE_REROUTED)]} {
+  set names [open $::env(ECO_ROUTE_REROUTED)]
+  foreach name [split [string trim [read $names]] "\n"] {
+    if {$name == ""} continue
+    set net [$block findNet $name]
+    if {$net == "NULL"} {
+      error "eco_route: net $name to route again not found"
+    }
+    $net clearSpecial
+    incr rerouted
+  }
+  close $names
+}
+puts "ECO route: $rerouted signal nets routed again from their guides"
+
 # The router destroys the wires of special nets when it writes its result
 # back, so the held nets' own wires are detached from them for the run.
 set held {}
@@ -35,7 +54,11 @@ foreach net [$block getNets] {
 }
 puts "ECO route: [expr {[llength $held] / 2}] nets held"
 
-detailed_route -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1 \
+set passes $::env(DETAILED_ROUTE_END_ITERATION)
+if {[info exists ::env(ECO_ROUTE_PASSES)]} {
+  set passes $::env(ECO_ROUTE_PASSES)
+}
+detailed_route -droute_end_iter $passes -verbose 1 \
   -output_drc $::env(REPORTS_DIR)/$::env(ECO_ROUTE_REPORT)
 
 set replaced 0

@@ -1,9 +1,7 @@
 # SLEW ECO ON THE ROUTED DATABASE
 # A pin still over the slew limit after the faster cells of eco.tcl sits on
 # a long wire. The nets of such pins, read on extracted parasitics, are
-# buffered by the resizer while every other net is held, and cells keep
-# their size. The resizer sees placement estimates, which read lower than
-# the routed wires, so it repairs these nets to a tighter limit.
+# split by a buffer halfway along them, and no other cell changes.
 source [file dirname [info script]]/orfs_env.tcl
 source $::env(SCRIPTS_DIR)/load.tcl
 source [file dirname [info script]]/eco_cells.tcl
@@ -14,14 +12,16 @@ puts "Slew ECO: before"
 report_check_types -max_slew -violators
 
 set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
 set limit [expr {$::env(ECO_MAX_SLEW_PS) * (1.0 - $::env(ECO_SLEW_MARGIN) / 100.0)}]
 set targets [dict create]
 foreach pin [get_pins -hierarchical *] {
   set slew [get_property $pin slew_max]
   if {$slew eq "" || $slew < $limit} continue
-  set net [sta::sta_to_db_net [get_nets -of_objects $pin]]
-  if {$net == "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} continue
-  dict set targets [$net getName] $net
+  set net [get_nets -of_objects $pin]
+  set db_net [sta::sta_to_db_net $net]
+  if {$db_net == "NULL" || [$db_net getSigType] in {POWER GROUND CLOCK}} continue
+  dict set targets [$db_net getName] $net
 }
 puts "Slew ECO: [dict size $targets] nets with a pin over [format %.0f $limit] ps"
 if {![dict size $targets]} {
@@ -30,43 +30,76 @@ if {![dict size $targets]} {
 }
 
 # REPAIR
-remove_fillers
-set before [eco_instance_names]
-set held_nets {}
-foreach net [$block getNets] {
-  if {![$net isDoNotTouch] && ![dict exists $targets [$net getName]]} {
-    $net setDoNotTouch 1
-    lappend held_nets $net
+# The resizer reads a Steiner estimate of a net, and the routed wires of
+# these nets are longer and partly on thin layers. On cluster-eco-3 it found
+# 10 of the 38 nets over the limit on placement estimates, and 6 on the
+# extracted parasitics. Here each net gets a buffer halfway between its
+# driver and the centre of its far loads (those beyond half its span), and
+# the buffer drives those loads. Each of the two wires is then about half
+# as long, and its wire delay and slew about a quarter.
+proc pin_location {pin} {
+  if {[$pin is_top_level_port]} {
+    set box [[sta::sta_to_db_port $pin] getBBox]
+  } else {
+    set box [[[sta::sta_to_db_pin $pin] getInst] getBBox]
   }
-}
-set masters [dict create]
-foreach inst [$block getInsts] {
-  dict set masters [$inst getName] [[$inst getMaster] getName]
-}
-estimate_parasitics -placement
-set_max_transition [expr {$::env(ECO_SLEW_REPAIR_PS)}] [current_design]
-repair_design -verbose
-foreach net $held_nets {
-  $net setDoNotTouch 0
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
-# A cell that the repair resized would move its pins under the routing, so it
-# goes back to its own size. A change of threshold voltage alone stays.
-set restored 0
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {![dict exists $masters $name]} continue
-  set old [dict get $masters $name]
-  set new [[$inst getMaster] getName]
-  if {$old == $new} continue
-  regsub {_ASAP7_75t_(R|L|SL)$} $old {} old_size
-  regsub {_ASAP7_75t_(R|L|SL)$} $new {} new_size
-  if {$old_size != $new_size} {
-    $inst swapMaster [[ord::get_db] findMaster $old]
-    incr restored
+remove_fillers
+set before [eco_instance_names]
+set buffer_master BUFx12f_ASAP7_75t_R
+set shortest [expr {round(20.0 * $dbu)}]
+set count 0
+set short 0
+dict for {name net} $targets {
+  set driver ""
+  set loads {}
+  foreach pin [get_pins -of_objects $net] {
+    if {[get_property $pin direction] == "output"} {
+      set driver $pin
+    } elseif {[get_property $pin direction] == "input"} {
+      lappend loads $pin
+    }
   }
+  foreach port [get_ports -of_objects $net] {
+    if {[get_property $port direction] == "input"} {
+      set driver $port
+    }
+  }
+  if {$driver == "" || ![llength $loads]} continue
+  lassign [pin_location $driver] driver_x driver_y
+  set span 0
+  set distances {}
+  foreach pin $loads {
+    lassign [pin_location $pin] x y
+    set distance [expr {abs($x - $driver_x) + abs($y - $driver_y)}]
+    lappend distances $distance
+    set span [expr {max($span, $distance)}]
+  }
+  if {$span < $shortest} {
+    puts "Slew ECO: $name spans [format %.1f [expr {double($span) / $dbu}]] um, left as it is"
+    incr short
+    continue
+  }
+  set far {}
+  set sum_x 0
+  set sum_y 0
+  foreach pin $loads distance $distances {
+    if {2 * $distance <= $span} continue
+    lappend far $pin
+    lassign [pin_location $pin] x y
+    incr sum_x $x
+    incr sum_y $y
+  }
+  set x [expr {round(($driver_x + double($sum_x) / [llength $far]) / 2.0)}]
+  set y [expr {round(($driver_y + double($sum_y) / [llength $far]) / 2.0)}]
+  insert_buffer -buffer_cell $buffer_master -load_pins $far \
+    -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+    -buffer_name slew_eco_$count -net_name slew_eco_${count}_net
+  incr count
 }
-puts "Slew ECO: $restored resized cells restored to their own size"
+puts "Slew ECO: $count nets split, $short shorter than 20 um left"
 
 # PLACEMENT AND CHANGED NETS
 set added [eco_added_instances $before]

@@ -1,48 +1,62 @@
 # ECO
 # The last misses of the routed top are repaired in a variant of its own,
 # so that the routed database stays as the flow left it. The clock branches
-# are balanced again on extracted parasitics first (eco_clock.tcl), and the
-# nets that this changes are routed. Then setup and slew take faster cells
-# of the same size (flow/common/eco.tcl), nets with slews still over the
-# limit take buffers (flow/common/eco_slew.tcl), hold takes delay cells beside the
-# capturing pins in each mode (flow/common/eco_hold.tcl), and only the nets
-# on new cells, and those that a route left markers on, are routed again.
+# are balanced again on extracted parasitics first, clock pins over the
+# slew limit get a buffer of their own (eco_clock.tcl), and the nets that
+# this changes are routed. Then setup and slew take faster cells of the
+# same size (flow/common/eco.tcl), nets with slews still over the limit are
+# split by a buffer (flow/common/eco_slew.tcl), and hold takes delay cells
+# beside the capturing pins in each mode (flow/common/eco_hold.tcl). Last,
+# every signal net is routed again, with the clock nets held.
 # Slew limit and margin (percent of the limit), setup and hold margins in ps.
 CLUSTER_ECO_MAX_SLEW_PS ?= 320
 CLUSTER_ECO_SLEW_MARGIN ?= 5
-# Nets still over the limit are buffered to this slew on placement
-# estimates, which read lower than their routed wires. On the routed top of
-# cluster-route-6, 30 of the 108 nets over 304 ps read over 240 ps in the
-# estimate.
-CLUSTER_ECO_SLEW_REPAIR_PS ?= 170
 CLUSTER_ECO_SETUP_MARGIN ?= 10
 CLUSTER_ECO_HOLD_MARGIN ?= 8
-CLUSTER_ECO_HOLD_ROUNDS ?= 3
+# Each round gives a pin one delay cell sized on slow-corner delays, and the
+# misses are at the fast corner. Three rounds left a scan input of
+# cluster-eco-3 at -35.5 ps at FF.
+CLUSTER_ECO_HOLD_ROUNDS ?= 5
 
 # The neighbour registers' branches are clocked this much after the others
 # (eco_clock.tcl, useful skew).
 CLUSTER_ECO_CLOCK_SKEW_PATTERN ?= u_spill/destination*u_neighbour/*
 CLUSTER_ECO_CLOCK_SKEW_PS ?= 40
 
+# Clock pins over this slew at SS get a buffer of their own (eco_clock.tcl).
+# Sign-off's limit is 60 ps at TT, and SS reads about 14% higher.
+CLUSTER_ECO_CLOCK_SLEW_PS ?= 64
+
 # The nets of the delay cells are short, and the long nets that feed them
 # keep the top's layers.
 CLUSTER_ECO_ROUTE_LAYERS ?= M2-M7
+
+# Routed alone among the held nets, the nets of the new cells (1,253) kept
+# 55 markers after ten passes on cluster-eco-3, 47 of them shorts, mostly on
+# M2 at the new cells' pins, and further rounds on those nets did not clear
+# them. The last route therefore takes every signal net again from the
+# guides of the top's global route, as the top's own detailed route did,
+# and holds only the clock nets that the clock step balanced. It runs on
+# the detailed route's thread count. The top's own route left five markers
+# after its ten passes, so this one may take fifteen.
+CLUSTER_ECO_ROUTE_PASSES ?= 15
 
 spa_cluster_eco_results := $(BUILD)/spa_cluster/results/asap7/spa_cluster/eco
 spa_cluster_eco_objects := $(BUILD)/spa_cluster/objects/asap7/spa_cluster/eco
 spa_cluster_eco_reports := $(BUILD)/spa_cluster/reports/asap7/spa_cluster/eco
 spa_cluster_eco_inputs := flow/spa_cluster/eco.mk flow/spa_cluster/eco_clock.tcl \
   flow/spa_cluster/clock_buffers.tcl flow/common/eco_cells.tcl flow/common/eco.tcl flow/common/eco_slew.tcl \
-  flow/common/eco_hold.tcl flow/common/eco_route.tcl scripts/eco_apply.py scripts/eco_hold_routes.py \
+  flow/common/eco_hold.tcl flow/common/eco_route.tcl scripts/eco_apply.py scripts/eco_hold_routes.py scripts/eco_reroute_signals.py \
   constraints/spa_cluster.func.sdc constraints/spa_cluster.shift.sdc
 spa_cluster_eco_output := $(spa_cluster_eco_results)/6_final.gds
 
+spa_cluster_eco_settings := SPA_CLUSTER_ROUTE_CORES
 $(eval $(call flow_stage,spa_cluster,eco,final,))
 
 cluster_eco_env = VARS_TCL=$(spa_cluster_eco_objects)/vars.tcl \
   ECO_MAX_SLEW_PS=$(CLUSTER_ECO_MAX_SLEW_PS) ECO_SLEW_MARGIN=$(CLUSTER_ECO_SLEW_MARGIN) \
-  ECO_SLEW_REPAIR_PS=$(CLUSTER_ECO_SLEW_REPAIR_PS) \
   ECO_CLOCK_SKEW_PATTERN='$(CLUSTER_ECO_CLOCK_SKEW_PATTERN)' ECO_CLOCK_SKEW_PS=$(CLUSTER_ECO_CLOCK_SKEW_PS) \
+  ECO_CLOCK_SLEW_PS=$(CLUSTER_ECO_CLOCK_SLEW_PS) \
   ECO_SETUP_MARGIN=$(CLUSTER_ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(CLUSTER_ECO_HOLD_MARGIN) \
   ECO_HOLD_ROUNDS=$(CLUSTER_ECO_HOLD_ROUNDS)
 cluster_eco_openroad = $(OPENROAD) -no_init -exit -threads $(NUM_CORES) \
@@ -87,17 +101,22 @@ spa_cluster-eco-run:
 	$(cluster_eco_env) ECO_MODE=shift ECO_HOLD_INPUT=eco_hold_func.odb ECO_HOLD_OUTPUT=eco_hold.odb \
 	  $(call cluster_eco_openroad,eco_hold_shift) flow/common/eco_hold.tcl
 	if [ -s $(spa_cluster_eco_results)/eco_hold_changed.txt ]; then \
-	  $(OPENROAD) -python -exit scripts/eco_hold_routes.py --odb $(spa_cluster_eco_results)/eco_hold.odb \
+	  $(OPENROAD) -python -exit scripts/eco_reroute_signals.py --odb $(spa_cluster_eco_results)/eco_hold.odb \
 	    --changed $(spa_cluster_eco_results)/eco_hold_changed.txt \
+	    --guides $(spa_cluster_eco_results)/eco_base.odb \
+	    --rerouted $(spa_cluster_eco_results)/eco_rerouted.txt \
 	    --output $(spa_cluster_eco_results)/eco_held.odb; \
 	else \
 	  cp $(spa_cluster_eco_results)/eco_hold.odb $(spa_cluster_eco_results)/eco_held.odb; \
+	  : > $(spa_cluster_eco_results)/eco_rerouted.txt; \
 	fi
-	$(cluster_eco_env) ECO_ROUTE_INPUT=eco_held.odb ECO_ROUTE_SDC=eco_input.sdc \
+	$(cluster_eco_env) ECO_ROUTE_REROUTED=$(spa_cluster_eco_results)/eco_rerouted.txt \
+	  ECO_ROUTE_PASSES=$(CLUSTER_ECO_ROUTE_PASSES) ECO_ROUTE_INPUT=eco_held.odb ECO_ROUTE_SDC=eco_input.sdc \
 	  ECO_ROUTE_CHANGED=$(spa_cluster_eco_results)/eco_hold_changed.txt \
 	  ECO_ROUTE_LAYERS=$(CLUSTER_ECO_ROUTE_LAYERS) \
 	  ECO_ROUTE_OUTPUT=6_1_fill.odb ECO_ROUTE_REPORT=eco_route_drc.rpt \
-	  $(call cluster_eco_openroad,eco_route) flow/common/eco_route.tcl
+	  $(OPENROAD) -no_init -exit -threads $(SPA_CLUSTER_ROUTE_CORES) \
+	    -log $(BUILD)/spa_cluster/logs/asap7/spa_cluster/eco/eco_route.log flow/common/eco_route.tcl
 	cp $(spa_cluster_eco_results)/eco_input.sdc $(spa_cluster_eco_results)/6_1_fill.sdc
 	$(call spa_cluster_orfs,FLOW_VARIANT=eco do-6_final.sdc do-6_report)
 	$(call spa_cluster_orfs,FLOW_VARIANT=eco do-gds)

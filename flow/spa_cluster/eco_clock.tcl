@@ -131,6 +131,49 @@ foreach type {min_clock_tree_path max_clock_tree_path} {
 }
 set insertion [expr {([lindex $paths 0] + [lindex $paths 1]) / 2.0}]
 
+# CLOCK PIN SLEW
+# Sign-off holds clock pins to 60 ps at TT, about 14% below their slew at
+# SS. On cluster-eco-3 a BUFx16f drove four registers of u_state over a long
+# wire, at 80.2 ps at SS and 70.3 ps at TT. Clock pins over
+# ECO_CLOCK_SLEW_PS at SS move to a buffer at their centre that repeats
+# their driver's output, before the branches are measured, so that the
+# balance below counts its delay. A tile's pin keeps its own chain. The
+# tree stage holds the clock nets from repair, and the hold is taken off
+# here and back at the end, for the ECO steps that follow.
+hold_clock_nets 0
+remove_fillers
+set before [eco_instance_names]
+set ::changed [dict create]
+set far [dict create]
+foreach pin [clock_sink_pins] {
+  if {[get_property $pin slew_max] <= $::env(ECO_CLOCK_SLEW_PS)} continue
+  if {[[[$pin instance] cell] name] == "spa_tile"} continue
+  set iterm [sta::sta_to_db_pin $pin]
+  set driver [driver_of [$iterm getNet]]
+  if {$driver == ""} continue
+  dict lappend far [$driver getInst] $iterm
+}
+set split_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
+dict for {driver sinks} $far {
+  set x 0.0
+  set y 0.0
+  foreach sink $sinks {
+    set box [$sink getBBox]
+    set x [expr {$x + ([$box xMin] + [$box xMax]) / 2.0 / [llength $sinks]}]
+    set y [expr {$y + ([$box yMin] + [$box yMax]) / 2.0 / [llength $sinks]}]
+  }
+  set output [[driver_of [[lindex $sinks 0] getNet]] getNet]
+  regsub -all {[^A-Za-z0-9]+} [$driver getName] _ label
+  set net [clock_buffer clock_split_eco_$label $output $x $y $split_master]
+  foreach sink $sinks {
+    $sink disconnect
+    $sink connect $net
+  }
+  dict set ::changed [$output getName] 1
+  dict set ::changed [$net getName] 1
+  puts "Clock ECO: [llength $sinks] clock pins of [$output getName] moved to clock_split_eco_$label"
+}
+
 set means [measure $insertion]
 
 # A leaf that also drives another leaf's buffer is left as it is, so that
@@ -254,12 +297,6 @@ proc remove_pads {head count} {
   return $removed
 }
 
-# The tree stage holds the clock nets from repair, and the hold stays for
-# the ECO steps that follow.
-hold_clock_nets 0
-remove_fillers
-set before [eco_instance_names]
-set ::changed [dict create]
 set moves [dict create]
 set removed 0
 set added 0
