@@ -47,6 +47,7 @@ spa_cluster_eco_reports := $(BUILD)/spa_cluster/reports/asap7/spa_cluster/eco
 spa_cluster_eco_inputs := flow/spa_cluster/eco.mk flow/spa_cluster/eco_clock.tcl \
   flow/spa_cluster/clock_buffers.tcl flow/common/eco_cells.tcl flow/common/eco.tcl flow/common/eco_slew.tcl \
   flow/common/eco_hold.tcl flow/common/eco_route.tcl scripts/eco_apply.py scripts/eco_hold_routes.py scripts/eco_reroute_signals.py \
+  scripts/def_wire_stubs.py \
   constraints/spa_cluster.func.sdc constraints/spa_cluster.shift.sdc
 spa_cluster_eco_output := $(spa_cluster_eco_results)/6_final.gds
 
@@ -119,4 +120,5 @@ spa_cluster-eco-run:
 	    -log $(BUILD)/spa_cluster/logs/asap7/spa_cluster/eco/eco_route.log flow/common/eco_route.tcl
 	cp $(spa_cluster_eco_results)/eco_input.sdc $(spa_cluster_eco_results)/6_1_fill.sdc
 	$(call spa_cluster_orfs,FLOW_VARIANT=eco do-6_final.sdc do-6_report)
+	$(PYTHON) scripts/def_wire_stubs.py $(spa_cluster_eco_results)/6_final.def
 	$(call spa_cluster_orfs,FLOW_VARIANT=eco do-gds)
