@@ -732,6 +732,36 @@ commit whose files made the run.
      - 6 (clock route)
      - not read
      - ab09a7a with the skew
+   * - cluster-grt-13
+     - spa_cluster
+     - global route of the top built again from its floorplan with the 0.5 um north halo
+     - -10.7 (flow)
+     - -0.040 (flow)
+     - -88.8 (flow, hold left to the ECO)
+     - 0
+     - not run
+     - not read
+     - ba346bc
+   * - cluster-route-7
+     - spa_cluster
+     - detailed route of cluster-grt-13, ten passes on 12 threads
+     - not read
+     - not read
+     - not read
+     - 0 (cluster-grt-13)
+     - 42 after pass 9 (43,994 after pass 0)
+     - not read
+     - ba346bc
+   * - cluster-eco-4
+     - spa_cluster
+     - ECO of 427b2a9 and 69b9f49: clock step with 40 ps skew at the neighbour registers and 5 clock-slew buffers, 424 faster cells, 42 slew splits, 1,362 delay cells, every signal net routed again with the clock nets held; judged by ``signoff run`` in groups
+     - -95.8 core (sign-off)
+     - -3.217 (sign-off)
+     - -13.2 FF, SS and TT pass (sign-off)
+     - 0 (cluster-grt-13)
+     - 52 after pass 14 (47,046 after pass 0)
+     - not read
+     - 69b9f49
 
 Records:
 
@@ -768,3 +798,6 @@ Records:
   routed top, the clock arrivals on its routed wires, the ECO's clock step
   that balances the branches again, and the causes of the spill network's
   setup miss and of the VSS drop above the tiles.
+- ``top-rebuild-signal-reroute.rst``: the top built again with the grid
+  halo, and an ECO whose last route takes every signal net again, with its
+  slew, clock slew, hold and GDS changes and sign-off's groups on it.

@@ -1,4 +1,17 @@
 name,figure,value
+spa_cluster,bench_idle_end_ns,2138.75
+spa_cluster,bench_idle_start_ns,1638.75
+spa_cluster,bench_slice_ops_per_cycle,128
+spa_cluster,bench_steady_end_ns,4776.25
+spa_cluster,bench_steady_start_ns,3496.25
+spa_cluster,excepted_endpoints,648
+spa_cluster,exceptions,18
+spa_cluster,hold_slack_ns,-0.013178
+spa_cluster,max_delays_ns,12.85
+spa_cluster,period_ns,1.25
+spa_cluster,setup_slack_ns,-0.095781
+spa_cluster,synth_cells,36314
+spa_cluster,timed_endpoints,47404
 spa_tile,bench_slice_ops_per_cycle,128
 spa_tile,bench_steady_end_ns,4776.25
 spa_tile,bench_steady_start_ns,3496.25
