@@ -9,6 +9,7 @@ spa_cluster,exceptions,18
 spa_cluster,hold_slack_ns,-0.013178
 spa_cluster,max_delays_ns,12.85
 spa_cluster,period_ns,1.25
+spa_cluster,power_mw,232.323
 spa_cluster,setup_slack_ns,-0.095781
 spa_cluster,synth_cells,36314
 spa_cluster,timed_endpoints,47404

@@ -134,6 +134,19 @@ by side, each ``--only`` with its own ``--out`` and ``--record``::
                       u_spill/_1067_/A2), 68 at TT, 98 at FF
     OPEN  clocks      port skew passes; clock slew 114.6 ps at TT at the 4
                       pins of u_state/read_tile_q
+    PASS  ir          VDD 1.11% (7.8 mV at tile 1), VSS 1.07% (7.5 mV at
+                      tile 5), against the top's 2.0% share
+
+The VSS drop fell from 2.27% to 1.07%: with the tile grid's north halo at
+0.5 um the VSS rail of the first row above each tile now has its via
+stacks. Stacked with the tile's own drop at 1.25 times the power (``make
+spa_cluster-ir-maps``), VDD reads 1.68% and VSS 1.64%, within the
+requirement's 3%. Flat timing with the tiles' final netlists and SPEF
+(``make metrics``) read setup -94.7 ps at SS and hold -13.2 ps at FF and
++22.0 ps at SS, within 1.1 ps of the hierarchical figures. The layout
+group was stopped by the machine's memory during its routing check (a
+worker of 27 GB, beside the other groups), after grid, placement and power
+had passed.
 
 Of the 172 setup misses, 151 run from the neighbour inputs to the
 neighbour registers, 16 from the tiles to the east and west output
@@ -162,6 +175,8 @@ setup, SS, func                      -71.5 ps        -95.8 ps
 setup endpoints missing              640             172
 setup TNS                            -14.5 ns        -3.2 ns
 hold, worst corner                   -35.5 ps (FF)   -13.2 ps (FF)
+VSS drop                             2.27%           1.07%
+VDD drop                             1.11%           1.11%
 hold endpoints missing, FF           2               4
 pins over the slew limit, SS         91              71
 clock slew, TT                       70.3 ps         114.6 ps
