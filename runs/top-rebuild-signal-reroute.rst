@@ -136,6 +136,8 @@ by side, each ``--only`` with its own ``--out`` and ``--record``::
                       pins of u_state/read_tile_q
     PASS  ir          VDD 1.11% (7.8 mV at tile 1), VSS 1.07% (7.5 mV at
                       tile 5), against the top's 2.0% share
+    FAIL  lvs         4 shorts, the 7 shorts among the route's markers;
+                      gds/wires, cells, wells, devices, ports and opens pass
 
 The VSS drop fell from 2.27% to 1.07%: with the tile grid's north halo at
 0.5 um the VSS rail of the first row above each tile now has its via
@@ -181,4 +183,6 @@ hold endpoints missing, FF           2               4
 pins over the slew limit, SS         91              71
 clock slew, TT                       70.3 ps         114.6 ps
 markers after the ECO's route        55              52 (7 shorts)
+LVS shorts                           37              4
+wires of the database not in the GDS 5               0
 ==================================== =============== ===============
