@@ -67,24 +67,24 @@ with the bump rows. The IR analysis feeds each rail at twelve points on the
 M9 straps under each pad.
 
 Power at TT in the power-virus workload, on the routed top after its ECO
-(cluster-eco-3):
+(cluster-eco-4):
 
 ======================================= ==================== ===============================
 Figure                                  Value                Run
 ======================================= ==================== ===============================
-cluster, sustained                      232.3 mW             sign-off on cluster-eco-3
+cluster, sustained                      232.3 mW             sign-off on cluster-eco-4
 cluster at 1.25 times, the IR basis     290 mW               derived from the above
 tile standard cells, each of eight      12.31 mW             tile-functional-eco-5
 top standard cells                      42.7 mW              ``make spa_cluster-idle-power``
-                                                             on cluster-eco-3
+                                                             on cluster-eco-4
 SRAMs, each 256x256 / each 256x64       5.02 to 5.05 mW /    ``make spa_cluster-sram-power``
-                                        2.59 to 2.67 mW      on cluster-eco-3
-idle to sustained, standard cells       4.97% (top 12.40%,   ``make spa_cluster-idle-power``
-                                        tile 1.75%)          on cluster-eco-3
+                                        2.59 to 2.66 mW      on cluster-eco-4
+idle to sustained, standard cells       5.05% (top 12.66%,   ``make spa_cluster-idle-power``
+                                        tile 1.75%)          on cluster-eco-4
 ======================================= ==================== ===============================
 
 Idle is the bench's ``idle`` run: clocks running, every tile halted awaiting
-the host. Its standard-cell power comes to 7.0 mW (top 5.3 mW, tiles
+the host. Its standard-cell power comes to 7.1 mW (top 5.4 mW, tiles
 8 x 0.216 mW). SRAM power in idle was not measured. On the same top,
 97.11% of the cluster's flops are behind a clock gate (``make metrics``):
 99.87% in a tile and 89.5% in the top, whose neighbour registers have no
@@ -100,15 +100,13 @@ to them.
 Drop                                  Limit   VDD           VSS           Run
 ===================================== ======= ============= ============= ================================
 tile, its pins to its cells           0.4%    0.228%        0.248%        tile-eco-2, tile-functional-eco-4
-top, pads to tile pins and top cells  2.0%    1.11%         2.27%         sign-off on cluster-eco-3
-both levels at 1.25 times the power   3%      1.68%         2.84%         ``make spa_cluster-ir-maps`` on
-                                                                          cluster-eco-3
+top, pads to tile pins and top cells  2.0%    1.11%         1.07%         sign-off on cluster-eco-4
+both levels at 1.25 times the power   3%      1.68%         1.64%         ``make spa_cluster-ir-maps`` on
+                                                                          cluster-eco-4
 ===================================== ======= ============= ============= ================================
 
-So VDD leaves 1.32 points of the 3% to the chip and VSS 0.16 points. The
-worst VSS drop sits on the rail of the first row above tile 4, which the
-tile grid's north halo leaves without via stacks. The grid of the next
-floorplan closes that gap, and the figures will be measured again then.
+So VDD leaves 1.32 points of the 3% to the chip and VSS 1.36 points. The
+worst drops sit at tiles 1 (VDD) and 5 (VSS).
 
 Clocks
 ------
@@ -118,9 +116,9 @@ and are asynchronous. Both run at 100 MHz in scan shift. Port budgets count
 from the mean clock arrival at the cluster's registers, so the chip must
 balance each cluster's clock pin against its insertion. The hand-off timing
 models of cluster-route-4 gave a largest clock tree path of 846, 642 and
-534 ps at SS, TT and FF; they have not been written for a later top. On
-cluster-eco-3 the mean register arrival at SS is 692.8 ps, and sign-off's
-port-register skew is within 62.5 ps at SS, TT and FF.
+534 ps at SS, TT and FF. On cluster-eco-4 the ECO's clock step balances
+the top's branches to 689.3 ps at SS, and sign-off's port-register skew is
+within 62.5 ps at SS, TT and FF.
 
 Neighbour spills
 ----------------
@@ -333,17 +331,17 @@ What this means for the chip:
 Open
 ----
 
-- The cluster is not signed off. On the latest top (cluster-eco-3) sign-off
-  reads setup -71.5 ps at SS, most of it from the neighbour spill inputs to
-  the destination registers, hold -35.5 ps at FF at two scan inputs, 91
+- The cluster is not signed off. On the latest top (cluster-eco-4) sign-off
+  reads setup -95.8 ps at SS, most of it from the neighbour spill inputs to
+  the destination registers, hold -13.2 ps at FF at four scan inputs, 71
   pins over the slew limit, four clock pins over the clock slew limit at
-  TT, VSS drop over the top's share, and 55 routing markers left by its
-  ECO, which LVS finds as shorts. Flat timing across both levels reads -67.7 ps setup at SS and
-  -35.5 ps hold at FF.
-- The neighbour spill inputs therefore need about 70 ps more inside the
+  TT, and 52 routing markers left by its ECO, whose 7 shorts LVS finds.
+  Flat timing across both levels reads -94.7 ps setup at SS and -13.2 ps
+  hold at FF.
+- The neighbour spill inputs therefore need about 96 ps more inside the
   cluster than the 560 ps budget leaves at SS. Until that is closed, a chip
   that uses the whole budget on them does not meet timing at SS.
 - The SRAM views are typical only, so SRAM timing and power are estimates.
-- The hand-off views were last written from cluster-eco-3, which is not
+- The hand-off views were last written from cluster-eco-4, which is not
   signed off, and will be written again from the final top (Tailwind-SPA
   release 1.0 notes).

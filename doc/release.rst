@@ -71,33 +71,29 @@ awaiting the host.
 Known limits
 ------------
 
-The figures below are from the latest routed top, cluster-eco-3 (the route
-of cluster-route-6 through its ECO stage at d1134d2), which is not signed
-off. The grid change that came after it has not been built.
+The figures below are from the latest routed top, cluster-eco-4 (the top
+built again from its floorplan, cluster-route-7, through its ECO stage at
+69b9f49), which is not signed off.
 
-- Setup misses by 71.5 ps at SS (640 endpoints; 521 from the neighbour
-  spill inputs to the destination registers, 110 from the tiles'
-  ``spill_out_tag`` to far destination registers, 11 from the state BIST
-  engine to the state SRAMs). Hold passes at SS and misses by 35.5 ps at FF
-  at two scan inputs.
-- 91 pins are over the 320 ps slew limit at SS, and four clock pins over
+- Setup misses by 95.8 ps at SS (172 endpoints; 151 from the neighbour
+  spill inputs to the destination registers). Hold passes at SS and TT and
+  misses by 13.2 ps at FF at four scan inputs.
+- 71 pins are over the 320 ps slew limit at SS, and four clock pins over
   the 60 ps clock slew limit at TT. Port-register skew is within its limit.
-- Static IR drop on VSS is 2.27% at the top against its 2.0% share, on the
-  first row above tile 4; VDD is 1.11%. With the tile's drop at 1.25 times
-  the power, VDD reads 1.68% and VSS 2.84% against 3%.
-- The ECO's route left 55 markers, which LVS finds as 37 shorts, so routing,
-  DRC and LVS fail on this top.
-- Flat timing across both levels misses by 67.7 ps for setup at SS and by
-  35.5 ps for hold at FF.
-- The top has no row yet in ``runs/signoff.csv``, which sign-off's record
-  check asks for.
+- Static IR drop passes at the top (VDD 1.11%, VSS 1.07%), and with the
+  tile's drop at 1.25 times the power reads 1.68% and 1.64% against 3%.
+- The ECO's route left 52 markers, whose 7 shorts LVS finds as 4, so
+  routing, DRC and LVS fail on this top. Sign-off's DRC deck was not run
+  on it.
+- Flat timing across both levels misses by 94.7 ps for setup at SS and by
+  13.2 ps for hold at FF.
 - The SRAM views are typical only, so SRAM timing carries 10% derates and
-  SRAM power is an estimate. The 256x64 macros draw 2.59 to 2.67 mW from
+  SRAM power is an estimate. The 256x64 macros draw 2.59 to 2.66 mW from
   their Liberty alone, over the plan's 2 mW, and are counted at that figure.
 - The SDCs read ``/opt/signoff/sdc.tcl`` to count port budgets from the mean
   clock arrival, so they do not read in a tool set without that file.
 - The bench's other weaknesses are listed in the verification note
   (Verification, section "Known weaknesses").
 - ``make signoff`` has not yet been run whole from a clean checkout. The
-  hand-off views were last written from cluster-eco-3 and read back with
+  hand-off views were last written from cluster-eco-4 and read back with
   ``make spa_cluster-handoff-check``.
