@@ -148,7 +148,17 @@ requirement's 3%. Flat timing with the tiles' final netlists and SPEF
 +22.0 ps at SS, within 1.1 ps of the hierarchical figures. The layout
 group was stopped by the machine's memory during its routing check (a
 worker of 27 GB, beside the other groups), after grid, placement and power
-had passed.
+had passed. Run again alone (placement, macros, grid, routing), placement
+and grid passed again, and the routing check's first windows found 66 to
+404 markers each by its own rules; it had not ended when this record was
+written, and the macros check had not reported.
+
+The hand-off views were written again from cluster-eco-4 and read back
+(``make spa_cluster-handoff-check``): the abstract and the GDS agree on the
+outline and all 536 pins, and the SS model's 24 compared port arcs agree
+with an OpenROAD session within 0.6 ps. The scan simulation shifts all 48
+chains (473 to 879 flops) on the new netlist, and the idle ratio is 5.05%
+over the cluster (top 12.66%, tile 1.75%).
 
 Of the 172 setup misses, 151 run from the neighbour inputs to the
 neighbour registers, 16 from the tiles to the east and west output
