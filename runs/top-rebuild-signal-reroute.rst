@@ -149,9 +149,16 @@ requirement's 3%. Flat timing with the tiles' final netlists and SPEF
 group was stopped by the machine's memory during its routing check (a
 worker of 27 GB, beside the other groups), after grid, placement and power
 had passed. Run again alone (placement, macros, grid, routing), placement
-and grid passed again, and the routing check's first windows found 66 to
-404 markers each by its own rules; it had not ended when this record was
-written, and the macros check had not reported.
+and grid passed again. The routing check's first six windows, all in the
+west strip of the die (x = 53 to 105 um), found 1,394 markers by its own
+reading: 1,334 of them M2 minimum area, all on clock nets that the ECO's
+last route held (400 on the leaves of ``column[N].u_instr/beat[N]``, 151 on
+the destination registers' hold clocks), 47 corner spacing, 10 end-of-line
+keep-out and 3 spacing. The router's own report has none of the minimum
+area markers, so the held clock nets' wires, taken off for the route and
+put back after it, are the first suspect; the tile's functional ECO holds
+nets the same way and passed this check. The check had not ended when
+this record was written, and the macros check had not reported.
 
 The hand-off views were written again from cluster-eco-4 and read back
 (``make spa_cluster-handoff-check``): the abstract and the GDS agree on the
