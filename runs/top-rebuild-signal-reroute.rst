@@ -125,7 +125,7 @@ by side, each ``--only`` with its own ``--out`` and ``--record``::
     PASS  lock, design, bench (16 of 16), coverage, mutants, size, equiv,
           structure, rtl, crossings, gatesim (24 of 24), levels,
           parasitics, corners, constrained, sdc, exceptions, power,
-          placement, grid
+          placement, grid, macros
     OPEN  slack       setup -95.8 ps at SS in func, 172 of 23,428 endpoints,
                       -3.2 ns in all; hold -13.2 ps at FF (4 endpoints,
                       column[0].u_instr/bist_fail[1] to
@@ -157,8 +157,8 @@ the destination registers' hold clocks), 47 corner spacing, 10 end-of-line
 keep-out and 3 spacing. The router's own report has none of the minimum
 area markers, so the held clock nets' wires, taken off for the route and
 put back after it, are the first suspect; the tile's functional ECO holds
-nets the same way and passed this check. The check had not ended when
-this record was written, and the macros check had not reported.
+nets the same way and passed this check. The macros check passed. The routing check had not ended when this
+record was written.
 
 The hand-off views were written again from cluster-eco-4 and read back
 (``make spa_cluster-handoff-check``): the abstract and the GDS agree on the
