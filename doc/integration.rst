@@ -188,12 +188,14 @@ Reset             Effect
 ================= ============================================================
 core alone        The sequencer halts with arming cleared, ``pc`` 0 and the
                   length 256. Spills, requests, responses and vectors in
-                  flight are dropped. ``spill_*_in_ready`` are low, so the
-                  neighbours' spills into this cluster are dropped and
-                  flagged at the sender. ``link_in_ready`` is low until both
-                  domains are out of reset and the link FIFOs are flushed.
-                  State files and SRAM contents are kept, except after an
-                  interrupted BIST. ``core_reset_seen`` is set
+                  flight are dropped. From the cycle after the pin falls,
+                  the neighbours' spills into this cluster are dropped, and a
+                  sender sets ``neighbour_drop`` only once it sees
+                  ``spill_*_in_ready`` low (Tailwind-SPA interface, Resets).
+                  ``link_in_ready`` is low until both domains are out of
+                  reset and the link FIFOs are flushed. State files and SRAM
+                  contents are kept, except after an interrupted BIST.
+                  ``core_reset_seen`` is set
 link alone        Both link FIFOs are flushed and packets still in the output
                   FIFO are lost, with ``vector_drop`` set. ``link_in_ready``
                   is low until both domains are out of reset and the flush is

@@ -91,7 +91,8 @@ state_req_addr      out   8      address
 state_req_data      out   64     write data
 state_rsp_valid     in    1      read response, written at the end of this cycle
 state_rsp_data      in    64     read data
-write_collision     out   1      one cycle high for each state-file write that lost (see below)
+write_collision     out   1      high for one cycle after an edge at which any state-file write
+                                 lost (see below)
 =================== ===== ====== ===================================================================
 
 Every output of the tile comes from a register. ``spill_out_*``,
@@ -269,7 +270,8 @@ and the tile writes it at the end of that cycle. An output register
 loads a spill only when the neighbour's ``spill_*_out_ready`` is high in that
 cycle. Otherwise the spill is dropped and the sticky flag ``neighbour_drop``
 is set. ``spill_*_in_ready`` is a register that is 0 while this cluster's core
-domain is in reset and 1 otherwise. A valid input while it is 0 is ignored.
+domain is in reset (see Resets) and 1 otherwise. A valid input while it is 0
+is ignored.
 
 State banks. Four banks of 256 x 64 bits. A step that executes in cycle ``x``
 with ``state_en`` loads ``state_req_*`` at ``E(x+1)``, with the address byte
@@ -346,20 +348,20 @@ cycle ``s+5``; steps follow in every cycle. A run of N steps issues exactly N
 steps and then stops by itself (N = 0 runs until halted). If a HALT is armed
 and the schedule runs, the last step is issued in cycle ``s+2``. A strobe with
 nothing armed, or during reset or BIST, does nothing. Arming is cleared when
-acted on. RUN while running reloads the remaining count at the strobe.
+acted on. When a RUN acts while the schedule runs, the old count issues steps
+up to cycle ``s+2`` and the N new steps follow from ``s+3``. An old count whose
+last step is issued before ``s+2`` leaves the cycles between that step and
+``s+3`` empty.
 
 Halted means that no step has been issued for 8 cycles, so that every spill
 and response of the last step has landed. With the last step issued in cycle
 c, halted is 1 from cycle c+9. It is 0 while BIST runs and 1 after reset.
 The engines' busy flags are registered at the sequencer, so BIST here lasts
 one cycle past the engines' last access, for strobes and for halted alike.
-``running`` in the status register is 1 while a step was issued in the last 8
-cycles.
 
 Arming details. There is one arm slot, and a later RUN or HALT replaces an
 earlier one that has not acted. A strobe that finds a HALT armed and nothing
-running clears it. A strobe during BIST is ignored and the arm is kept. RUN
-while running continues with no gap and counts N steps from the strobe.
+running clears it. A strobe during BIST is ignored and the arm is kept.
 SET_LENGTH takes ``length - 1`` modulo 256, so 0 acts as 256; the host sends
 only 1 to 256. The schedule ends in the same state
 whether it ran straight through, was halted and resumed, or was stepped one
@@ -409,14 +411,17 @@ to, in the configuration engine's single holding slot, while decoding goes
 on. INSTR_WRITE, SET_LENGTH and BIST_START wait until the sequencer is
 halted. ENTRY_WRITE waits for a cycle in which no tile or neighbour targets
 that tile, and BANK_WRITE and BANK_READ for a cycle in which no tile requests
-that bank. Once halted, with no neighbour spill coming in, every access
-completes within a few cycles. A second access that arrives while the slot is taken stops
-decoding until the slot is free, which could hold a HALT behind it. The host
-rule is therefore: while a schedule runs, send an access only when the status
-register shows ``access_pending`` at 0. Halted, accesses may follow each other
-freely. An ENTRY_WRITE to a tile also waits for every neighbour spill into
-that tile, so the host sends it only while the neighbours send none, as when
-they are halted too.
+that bank. While the schedule requests that bank in every step, the access
+waits until the schedule halts, and every response behind a BANK_READ, a
+STATUS included, waits with it. HALT still acts. Once halted, with no neighbour
+spill coming in, every access completes within a few cycles. A second access
+that arrives while the slot is taken stops decoding until the slot is free,
+which could hold a HALT behind it. The host rule is therefore: while a
+schedule runs, send an access only when the status register shows
+``access_pending`` at 0. Halted, accesses may follow each other freely. An
+ENTRY_WRITE to a tile also waits for every neighbour spill into that tile, so
+the host sends it only while the neighbours send none, as when they are
+halted too.
 
 Responses (BANK_DATA, STATUS) enter the output FIFO in order of their packets,
 in cycles without a vector, and wait while the FIFO is full. A BANK_READ keeps
@@ -441,8 +446,9 @@ Status register
 =========== ================= ========================================================
 Bits        Name              Meaning
 =========== ================= ========================================================
-0           running           a run is in progress (not halted)
-1           access_pending    the holding slot is taken
+0           running           a step was issued in the last 8 cycles (0 during BIST)
+1           access_pending    the holding slot is taken, and BIST_START frees the slot
+                              when BIST starts
 2           bist_done         BIST finished since it was last started
 3           bist_fail         BIST found a fault in any macro
 4           spill_collision   sticky
@@ -463,8 +469,9 @@ Bits        Name              Meaning
 
 STATUS_CLEAR clears bits 4 to 10, except a flag raised in the same cycle. A
 core reset clears bits 4 to 10 and then sets bit 9. Bit 10 is set while the
-link reset is seen in the core domain, so it survives a core reset that
-overlaps it. Bit 3 is the OR of bits 32 to 51.
+link reset is seen in the core domain, so after a core reset it is 1 only if
+the link reset is still seen when the core domain leaves reset. Bit 3 is the
+OR of bits 32 to 51.
 
 BIST
 ----
@@ -479,11 +486,14 @@ Resets
 ------
 
 Both resets are asynchronous at the pins and synchronized inside each domain,
-and each also reaches the other domain through a synchronizer. The core reset
+and each also reaches the other domain through a synchronizer. Each reset pin
+is held low for at least one period of its own clock. The core reset
 reaches every tile through the same pipeline, so all tiles leave reset in the
 same cycle, and lasts at least 4 cycles there.
 
-Core reset alone, in any state:
+A core reset acts on the top's registers at the second ``core_clk`` edge
+after ``core_rst_n`` falls and on the tiles at the third. Core reset alone, in
+any state:
 
 - the sequencer halts, arming is cleared, ``L`` is 256 and ``pc`` is 0
 - spills, requests, responses and vectors in flight are dropped
@@ -494,20 +504,26 @@ Core reset alone, in any state:
   reset and the flush is complete. A packet whose header has already left on
   ``link_out`` is finished first, and ``link_out_valid`` never falls before
   its beat is taken
-- ``spill_*_in_ready`` are 0
+- ``spill_*_in_ready`` fall at the second edge. A neighbour spill that
+  arrives in the cycle in which the pin falls is still written. The spills
+  that a neighbour sends in the last two cycles in which it sees ready at 1 are
+  dropped without ``neighbour_drop``
 - state files, crossbar registers, SRAM contents and the instruction register
   keep their values, except that an interrupted BIST leaves the macros
   undefined
 
 Link reset alone:
 
-- both link FIFOs are flushed, ``link_out_valid`` is 0 and ``link_in_ready``
-  is 0 until both domains are out of reset and the flush is complete (the
-  host's own link logic is reset with the cluster's, so a packet cut on
-  ``link_out`` is dropped on both sides)
-- the decoder drops any packet it has not yet acted on, whole or partial; an
-  access already in the holding slot completes; ``link_reset_seen`` is set
-- packets still in the output FIFO are lost and set ``vector_drop``
+- both link FIFOs are flushed. ``link_in_ready`` falls when ``link_rst_n``
+  falls and ``link_out_valid`` at the next ``link_clk`` edge, at which the
+  host, reset with the cluster, takes no beat. Both stay 0 until both domains
+  are out of reset and the flush is complete. A packet cut on ``link_out`` is
+  dropped on both sides
+- the decoder drops any packet it has not yet acted on, whole or partial. An
+  access already in the holding slot completes, and ``link_reset_seen`` is set
+- packets still in the output FIFO are lost and set ``vector_drop``. A STATUS
+  or BANK_DATA packet not yet in the output FIFO is dropped, also that of a
+  BANK_READ that completes from the holding slot
 - the schedule keeps running, and vectors that meet a full or flushing FIFO
   are dropped with ``vector_drop`` set
 

@@ -181,12 +181,10 @@ Known weaknesses
   rules of the interface note avoid it; no run tests the case.
 - No run has a tile and both neighbours meet at one tile in one cycle, and
   no run has an ENTRY_WRITE against neighbour traffic into the same tile.
-- Sign-off's gate-level runs that start every flop at one showed the bench
-  taking the link output register's power-up value as a beat while
-  ``link_rst_n`` was still low, before the first ``link_clk`` edge. The host
-  model now ignores ``link_out`` during its own link reset, as the interface
-  note has it. The design still shows that value on the pin until that edge,
-  because the register has a synchronous reset.
+- The host model takes no beat while ``link_rst_n`` is low, as the interface
+  note has it, and judges ``link_out_valid`` low in a link reset only from the
+  third ``link_clk`` edge after the pin falls. No run checks that it falls at
+  the first edge.
 - The total of the twelve runs is about 10.5 s of simulation at 12 entries
   (16.4 s at 16 entries on the same machine), within the 40 s budget. With
   the fault run, sign-off's bench check reported 12.8 and 14.2 s in two runs
