@@ -82,7 +82,7 @@ all: $(foreach design,$(DESIGNS),$(design)-$($(design)_last_stage))
 # each level and the project's own checks of the final databases. Each step
 # runs whatever the one before gave, and the tally at the end fails if any
 # step did.
-SIGNOFF_CHECKS ?= spa_tile-scan-sim spa_cluster-scan-sim spa_cluster-xcheck metrics \
+SIGNOFF_CHECKS ?= spa_tile-scan-sim spa_cluster-scan-sim spa_cluster-xcheck spa_cluster-powerup metrics \
   spa_tile-ir-maps spa_cluster-ir-maps spa_cluster-idle-power spa_cluster-sram-power
 
 .PHONY: signoff

@@ -76,8 +76,8 @@
    "+test=bist",
    "+test=latency",
    "+test=neighbour,output",
-   "+test=core_reset",
-   "+test=link_reset",
+   "+test=core_reset,core_pulse",
+   "+test=powerup,link_reset",
    "+test=idle",
    "+test=bist_faults +stuck0=5,0,1 +decoder3=40,200 +coupling5=10,150,255 +stuck6=255,255,0 +decoder9=230,3 +coupling10=0,255,128 +stuck12=128,200,0 +coupling15=99,100,7 +stuck17=200,63,0 +coupling18=20,221,0"
   ]

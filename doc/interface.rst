@@ -487,9 +487,13 @@ Resets
 
 Both resets are asynchronous at the pins and synchronized inside each domain,
 and each also reaches the other domain through a synchronizer. Each reset pin
-is held low for at least one period of its own clock. The core reset
-reaches every tile through the same pipeline, so all tiles leave reset in the
-same cycle, and lasts at least 4 cycles there.
+is held low for at least one period of its own clock. At power-up both pins
+are low, and whatever state the flops powered up in, the cluster leaves
+reset as after a core reset. Nothing is armed, no BIST runs, and the only
+sticky flags set are ``core_reset_seen`` and, by the rule for bit 10,
+``link_reset_seen``. The core reset reaches every tile through the same
+pipeline, so all tiles leave reset in the same cycle, and lasts at least 4
+cycles there.
 
 A core reset acts on the top's registers at the second ``core_clk`` edge
 after ``core_rst_n`` falls and on the tiles at the third. Core reset alone, in

@@ -304,4 +304,7 @@ review case or a failing test, named in its commit. The top's clock-gate
 enables after the clock tree (run record "First pass", section "Clock tree
 at the top") are the first such reason on record. The neighbour registers
 lost their clock gate for it (run record "Top verdict and clock balance",
-run cluster-cts-6).
+run cluster-cts-6). The host link's flush handshake was changed for two failing
+tests (run record "Link reset fix and rebuild on a new machine"): a core
+reset of one or two cycles let a beat in before the flush, and a power-up
+could decode a word that nobody sent. The top is built again from this RTL.

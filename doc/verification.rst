@@ -6,48 +6,56 @@ pins only. Six of its twelve runs play cases that the reference model
 (``model/``) generates into ``tests/cases/``, and compare every beat on
 ``link_out`` with the model's. The other six are directed checks written
 from the interface note. A run may chain directed tests, separated by commas
-in ``+test``, each from its own reset, and ``neighbour,output`` does so to
-leave a run free for BIST with faulted macros. The tile is tested where it
+in ``+test``, each from its own reset, and ``neighbour,output``,
+``core_reset,core_pulse`` and ``powerup,link_reset`` do so to keep within
+the twelve runs. The tile is tested where it
 stands, in all eight copies.
 
 Runs
 ----
 
-================ =============================================================
-Run              What it checks
-================ =============================================================
-workload         the power virus: every slice adds random operands every step, all
-                 instruction and spill buses toggle; prints the slice operations
-                 per cycle over a steady window and dumps the final state
-arith            64-bit and 128-bit adds and subtracts, segmented chains, logic,
-                 shifts with spills, compare chains and SEL, on every tile, every
-                 entry written by the ALU, every crossbar pair
-spills           every route and every destination register collision, each
-                 latency on time and one step early, every entry written by a spill
-banks            indexed bank reads and writes, read latency, bank collisions,
-                 configuration accesses halted and running
-control          one schedule run straight and stepped, HALT at the strobe, a
-                 schedule of length 1 with an in-place add, SET_LENGTH, and a bank
-                 write held by a bank busy every cycle followed by HALT
-bist             BIST on all 20 macros, zeros afterwards, every entry written by a
-                 read response, every (tile, slice, entry) used as a bank address
-latency          exact cycles from ``sched_start`` to the neighbour pins, tile to
-                 tile, neighbour in to neighbour out, HALT and RUN counts
-neighbour,output neighbour readies low and toggling, drops and ``neighbour_drop``,
-                 then full-rate output with ``link_out_ready`` toggling,
-                 overflow and ``vector_drop``
-core_reset       core reset alone in mid-traffic at twelve link phases, readies
-                 low, the cut packet discarded, whole output packets only, the
-                 first access after the reset
-link_reset       link reset alone in mid-traffic, packets held in the output FIFO
-                 counted as dropped, a held access that survives, the first access
-                 after the reset
-idle             tiles halted awaiting the host, clocks running, outputs quiet
-bist_faults      BIST twice with faults in ten macros, one or two behind every
-                 engine, each faulted macro's own fail bit and no other, the
-                 element that finds each fault, BIST length, flags and done
-                 cleared by the next BIST_START
-================ =============================================================
+====================== =============================================================
+Run                    What it checks
+====================== =============================================================
+workload               the power virus: every slice adds random operands every step, all
+                       instruction and spill buses toggle; prints the slice operations
+                       per cycle over a steady window and dumps the final state
+arith                  64-bit and 128-bit adds and subtracts, segmented chains, logic,
+                       shifts with spills, compare chains and SEL, on every tile, every
+                       entry written by the ALU, every crossbar pair
+spills                 every route and every destination register collision, each
+                       latency on time and one step early, every entry written by a spill
+banks                  indexed bank reads and writes, read latency, bank collisions,
+                       configuration accesses halted and running
+control                one schedule run straight and stepped, HALT at the strobe, a
+                       schedule of length 1 with an in-place add, SET_LENGTH, and a bank
+                       write held by a bank busy every cycle followed by HALT
+bist                   BIST on all 20 macros, zeros afterwards, every entry written by a
+                       read response, every (tile, slice, entry) used as a bank address
+latency                exact cycles from ``sched_start`` to the neighbour pins, tile to
+                       tile, neighbour in to neighbour out, HALT and RUN counts
+neighbour,output       neighbour readies low and toggling, drops and ``neighbour_drop``,
+                       then full-rate output with ``link_out_ready`` toggling,
+                       overflow and ``vector_drop``
+core_reset,core_pulse  core reset alone in mid-traffic at twelve link phases, readies
+                       low, the cut packet discarded, whole output packets only, the
+                       first access after the reset; then 40 core reset pulses of 1.3
+                       to 2.9 ns at four delays after a ``link_clk`` fall, each with a
+                       STATUS_READ or a two-beat ENTRY_WRITE as the host's next beat,
+                       ``link_in_ready`` low until the core domain is out of reset and
+                       rising once, the packet answered or the entry read back
+powerup,link_reset     both pins low for 15 ns and released in either order, nothing on
+                       ``link_out``, status only ``core_reset_seen`` over a BIST's
+                       length with strobes, then RUN 511 ends at ``pc`` 255 (``L`` is
+                       256); then link reset alone in mid-traffic, packets held in the
+                       output FIFO counted as dropped, a held access that survives, the
+                       first access after the reset
+idle                   tiles halted awaiting the host, clocks running, outputs quiet
+bist_faults            BIST twice with faults in ten macros, one or two behind every
+                       engine, each faulted macro's own fail bit and no other, the
+                       element that finds each fault, BIST length, flags and done
+                       cleared by the next BIST_START
+====================== =============================================================
 
 BIST fault runs
 ---------------
@@ -145,8 +153,46 @@ of a bank read that the core domain drops while it is outstanding, and the
 code outside their four could reach. The tile's coverage and the gate-level
 runs were not run again.
 
+Power-up check
+--------------
+
+The bench starts every flop at 0, from which the link's flush handshake
+leaves power-up correctly whatever its logic, and it may not reach inside
+the design. ``make spa_cluster-powerup`` therefore runs the ``powerup`` test
+under ``tb/spa_powerup_tb.sv``, which sets the handshake's state registers
+and the link FIFOs at time 0 by hierarchical reference, in Verilator with
+sign-off's build flags. It makes 91 runs: each of the sixteen pairs of core
+and link handshake states with a BIST_START waiting in the input FIFO (core
+pin released first), with a SET_LENGTH 68 waiting (link pin first), and with
+the output FIFO's read pointer one ahead of its write pointer; the handshake
+done with the link running and the pins together or 100 ns apart; and 40
+starts from random flops and memories. A run without a result counts as a
+failure. ``make spa_cluster-powerup-bad`` runs the same check on the host
+link of commit 2836e9b, in which the handshake could go from its power-up
+state to RUN without a handshake, and passes only when the check fails
+there, with ``vector_drop`` set in the run with the FIFO pointers apart.
+
+On that RTL the check failed 16 of its 91 runs (BIST run without a
+BIST_START, ``L`` 68, ``vector_drop`` set, ``core_reset_seen`` cleared),
+and the ``core_pulse`` test failed 34 of its 40 pulses, with the beat taken
+while the core domain was still in reset and then lost. Both pass on the
+RTL now.
+
 Known weaknesses
 ----------------
+
+- The bench's own ``powerup`` test passes on the RTL of 2836e9b too,
+  because from an all-zero start that handshake is harmless. Only the
+  power-up check, and the random starts of sign-off's gate-level runs, reach
+  the failing start states.
+- The four-state check (``make spa_cluster-xcheck``) runs on the RTL, where
+  an unknown handshake state takes the ``default`` arm of its case. The two
+  handshake state machines have no reset, so that a reset never cuts a
+  handshake in progress, and a four-state simulation of the netlist keeps
+  them, ``link_in_ready`` and ``link_out_valid`` unknown. The power-up check
+  starts them from every legal state instead.
+- ``core_pulse`` samples ``link_in_ready`` at ``link_clk`` falls, so a high
+  pulse shorter than half a link cycle would not be counted.
 
 - The link timing in the model is abstract. Cases are swept over five link
   timings by the generator, and any case whose output depends on them is

@@ -80,6 +80,7 @@ module spa_link (
   logic core_running_seen;
   logic link_packet_open;
   logic core_pin_seen_n;
+  logic link_port_open;
 
   spa_reset_sync u_link_reset (
     .clk        (link_clk),
@@ -105,6 +106,8 @@ module spa_link (
     .link_clk          (link_clk),
     .link_reset_n      (link_reset_n),
     .link_packet_open  (link_packet_open),
+    .core_pin_seen_n   (core_pin_seen_n),
+    .link_port_open    (link_port_open),
     .link_running      (link_running),
     .link_running_next (link_running_next),
     .link_clear        (link_clear),
@@ -125,7 +128,7 @@ module spa_link (
     .scan_en       (scan_en),
     .accept_next   (link_running_next && core_running_seen),
     .link_running  (link_running),
-    .port_open     (core_pin_seen_n && link_reset_n),
+    .port_open     (link_port_open),
     .fifo_used     (in_used),
     .link_in_valid (link_in_valid),
     .link_in_data  (link_in_data),

@@ -11,16 +11,17 @@ module spa_link_flush (
   input  logic link_clk,
   input  logic link_reset_n,
   input  logic link_packet_open,     // an output packet is half sent
+  input  logic core_pin_seen_n,      // core_rst_n pin in link_clk, asserted at once
+  output logic link_port_open,       // link_in_ready may rise
   output logic link_running,         // link ends of both FIFOs in use
   output logic link_running_next,
   output logic link_clear,           // hold the link pointers at 0
   output logic core_running_seen     // core side running, in link_clk
 );
 
-  // The core side requests, the link side acknowledges, four phases. A reset only
-  // starts a handshake from the running state and holds the last state, so that a
-  // handshake in progress is never cut and a stale acknowledge is never taken.
-  // Each signal that crosses is a state bit of its own.
+  // The core side requests, the link side acknowledges, four phases. A reset starts
+  // a handshake from the running state and never cuts one in progress. Each signal
+  // that crosses is a state bit of its own.
   localparam logic [2:0] CORE_RUN     = 3'b100;  // {run, request, clear}
   localparam logic [2:0] CORE_REQUEST = 3'b010;
   localparam logic [2:0] CORE_CLEAR   = 3'b011;
@@ -42,6 +43,7 @@ module spa_link_flush (
   logic       acknowledge_seen;
   logic       need_seen;
   logic       link_reset_n_seen;
+  logic       core_stop_wait;
 
   assign core_running     = core_state[2];
   assign core_request     = core_state[1];
@@ -89,13 +91,17 @@ module spa_link_flush (
   assign link_reset_seen = !link_reset_n_seen;
 
   // CORE STATE
-  // Any state outside the four, including an unknown one at power-up, goes to REQUEST.
+  // The state has no reset, so power-up can leave any code. While the core reset is
+  // held, DONE goes back to REQUEST once the acknowledge has fallen, so that every
+  // core reset, power-up included, ends with a whole handshake in which the link side
+  // cleared its pointers. Waiting for the fall keeps a stale acknowledge from being
+  // taken. The four codes outside the states go to REQUEST.
   always_comb begin
     case (core_state)
       CORE_RUN:     core_state_next = (!core_rst_n || need_seen) ? CORE_REQUEST : CORE_RUN;
       CORE_REQUEST: core_state_next = acknowledge_seen ? CORE_CLEAR : CORE_REQUEST;
       CORE_CLEAR:   core_state_next = CORE_DONE;
-      CORE_DONE:    core_state_next = (!acknowledge_seen && core_rst_n) ? CORE_RUN : CORE_DONE;
+      CORE_DONE:    core_state_next = acknowledge_seen ? CORE_DONE : (core_rst_n ? CORE_RUN : CORE_REQUEST);
       default:      core_state_next = CORE_REQUEST;
     endcase
   end
@@ -125,5 +131,20 @@ module spa_link_flush (
 
   assign link_running_next = link_state_next == LINK_RUN;
   assign link_clear = (link_state == LINK_STOP && request_seen && !link_packet_open) || link_state == LINK_CLEAR || link_state == LINK_ACK;
+
+  // LINK PORT
+  // A core reset pulse can end before the link side sees the core side stop, and
+  // the handshake alone would then leave the port open for a beat that the flush
+  // drops. The port stays closed after either reset until the core side is seen
+  // out of the running state. The handshake keeps it closed from there on.
+  always_ff @(posedge link_clk) begin
+    if (!core_pin_seen_n || !link_reset_n) begin
+      core_stop_wait <= 1'b1;
+    end else if (!core_running_seen) begin
+      core_stop_wait <= 1'b0;
+    end
+  end
+
+  assign link_port_open = core_pin_seen_n && link_reset_n && !core_stop_wait;
 
 endmodule

@@ -5,7 +5,7 @@ module spa_link_framer (
   input  logic        scan_en,
   input  logic        accept_next,        // both sides run in the next cycle
   input  logic        link_running,
-  input  logic        port_open,          // neither reset seen, asserted without a clock
+  input  logic        port_open,          // closed by a reset of either domain without a clock
   input  logic [3:0]  fifo_used,
 
   // LINK PINS

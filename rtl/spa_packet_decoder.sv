@@ -75,9 +75,10 @@ module spa_packet_decoder (
 
   // HANDSHAKE
   // An access header waits while the slot is taken, and a status read while an
-  // earlier status packet still waits. Data beats never wait.
+  // earlier status packet still waits. Data beats never wait. A beat still in the
+  // register when a flush starts is dropped, not decoded.
   assign stall     = beat_first && ((is_access && access_busy) || (opcode == OP_STATUS_READ && status_busy));
-  assign consume   = beat_valid && !stall;
+  assign consume   = core_running && beat_valid && !stall;
   assign fifo_read = core_running && !fifo_empty && (!beat_valid || consume);
 
   // BEAT REGISTER

@@ -40,6 +40,7 @@ step cluster_function signoff_step build/ci/cluster_function.out \
   signoff/spa_cluster.toml --only lock,design,bench,coverage,mutants --out build/ci/signoff_cluster_function
 step tile_function signoff_step build/ci/tile_function.out \
   signoff/spa_tile_eco.toml --only lock,design,bench,coverage --out build/ci/signoff_tile_function
+step cluster_powerup make spa_cluster-powerup
 step tile_place make spa_tile-ci
 step tile_floorplan_bad_input make spa_tile-check-bad
 step tile_early signoff_step build/ci/tile_early.out \

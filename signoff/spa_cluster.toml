@@ -101,7 +101,7 @@ reason = "the synchronized link reset, taken into the core domain's flush logic 
 [[crossing]]
 scheme = "qualified"
 from = ["u_link.u_output_fifo.g_entry[*].word", "u_link.u_input_fifo.g_entry[*].word"]
-reason = "FIFO words, read only at entries that the synchronized write pointer shows as written"
+reason = "FIFO words, read only at entries that the synchronized write pointer shows as written, after the flush handshake that clears both pointers at every reset, power-up included"
 
 [[inserted]]
 hold = { scan_en = 0 }

@@ -1503,6 +1503,157 @@ module spa_cluster_tb;
     end
   endtask
 
+  // SHORT CORE RESETS
+  // A pulse on core_rst_n of one to two core cycles, with a packet offered as
+  // the host's next beat. The pin falls at a set delay after a link_clk fall.
+  // Before the link_clk rise (delays under 0.8 ns) the packet is already on
+  // link_in, so only the pin's fall keeps it from being taken. After the rise it
+  // is offered at the next fall. Either way it must be taken only once the flush
+  // is complete, and then decoded: a STATUS_READ answered, an ENTRY_WRITE landed
+  // and read back through a one-step schedule that sends the entry to the host.
+  localparam int  PULSE_LENGTHS    = 5;
+  localparam real PULSE_SHORTEST   = 1.3;   // ns, up to 2.9 ns in steps of 0.4 ns
+  localparam int  PULSE_PHASES     = 4;
+  localparam real PULSE_DELAY [PULSE_PHASES] = '{0.1, 0.7, 0.9, 1.4};   // ns after a link_clk fall
+
+  // Ready is counted as the host sees it, at link_clk falls.
+  int    ready_rises = 0;
+  int    ready_falls = 0;
+  logic  ready_sampled = 1'b0;
+  logic  check_ready_rise = 1'b0;
+  string pulse_where = "";
+
+  always @(link_tick) begin
+    if (link_in_ready && !ready_sampled) begin
+      ready_rises++;
+    end
+    if (!link_in_ready && ready_sampled) begin
+      ready_falls++;
+    end
+    if (check_ready_rise && link_in_ready && !(spill_east_in_ready && spill_west_in_ready)) begin
+      fail({"link_in_ready high while the core domain is still in reset, ", pulse_where});
+    end
+    ready_sampled = link_in_ready;
+  end
+
+  task automatic test_core_pulse();
+    logic [63:0] status;
+    logic [63:0] value;
+    longint start;
+    int rises;
+    int falls;
+    int ticks;
+    int round;
+    real length;
+    real delay;
+    string where;
+    bring_up();
+    clear_status();
+    clear_program();
+    set_tile(4, 0, spill_field(ROUTE_HOST, 4, 1, 7, 1, 7));
+    load_program(1);
+    round = 0;
+
+    for (int l = 0; l < PULSE_LENGTHS; l++) begin
+      for (int p = 0; p < PULSE_PHASES; p++) begin
+        for (int kind = 0; kind < 2; kind++) begin
+          length = PULSE_SHORTEST + 0.4 * real'(l);
+          delay = PULSE_DELAY[p];
+          value = {16'hC0DE, 16'(round), 32'h5A5A_0000 | 32'(round)};
+          where = $sformatf("%s, pulse of %0.1f ns from %0.1f ns after a link_clk fall",
+                            (kind == 0) ? "STATUS_READ" : "ENTRY_WRITE", length, delay);
+          pulse_where = where;
+          round++;
+
+          // packet offered around the pin's fall
+          host_hold = 1'b1;
+          @(link_tick);
+          if (kind == 0) begin
+            send(command(PKT_STATUS_READ));
+          end else begin
+            write_entry(4, 1, 7, value);
+          end
+          if (delay < LINK_HALF_NS) begin
+            host_hold = 1'b0;
+          end
+          @(link_tick);
+          #(delay);
+          rises = ready_rises;
+          falls = ready_falls;
+          check_in_ready_high = 1'b0;
+          check_ready_rise = 1'b1;
+          core_rst_n = 1'b0;
+          host_hold = 1'b0;
+          fork
+            begin
+              @(link_tick);
+              if (link_in_ready) begin
+                fail({"link_in_ready still high at the first link_clk fall after the pin, ", where});
+              end
+            end
+          join_none
+          #(length);
+          core_rst_n = 1'b1;
+
+          // ready rises once, for good
+          wait_link_ready({"after the core reset, ", where});
+          ticks = 0;
+          while (!(spill_east_in_ready && spill_west_in_ready)) begin
+            @(core_tick);
+            ticks++;
+            if (ticks == 100) begin
+              fail({"spill_*_in_ready stays low after the core reset, ", where});
+              finish_run();
+            end
+          end
+          check_in_ready_high = 1'b1;
+
+          if (kind == 0) begin
+            ticks = 0;
+            while (status_queue.size() == 0 && ticks < 400) begin
+              @(core_tick);
+              ticks++;
+            end
+            if (status_queue.size() == 0) begin
+              fail({"STATUS_READ never answered, ", where});
+            end else begin
+              status = status_queue.pop_front()[63:0];
+              if (status != 64'(flag(CORE_RESET_SEEN))) begin
+                fail($sformatf("status %016h, expected only core_reset_seen, %s", status, where));
+              end
+            end
+          end else begin
+            wait_host_idle();
+            fence();
+            send(run_header(1));
+            read_status(status);
+            if (status != 64'(flag(CORE_RESET_SEEN))) begin
+              fail($sformatf("status %016h before the read-back step, expected only core_reset_seen, %s",
+                             status, where));
+            end
+            strobe(start);
+            wait_vectors(1);
+            check_vector({"entry read back, ", where}, vector_header(4, ROUTE_HOST, 4, 1, 7), value);
+          end
+
+          wait_core(20);
+          if (ready_rises - rises != 1 || ready_falls - falls != 1 || !link_in_ready) begin
+            fail($sformatf("link_in_ready rose %0d and fell %0d times, expected once each, %s",
+                           ready_rises - rises, ready_falls - falls, where));
+          end
+          check_ready_rise = 1'b0;
+          if (host_queue.size() != 0 || status_queue.size() != 0 || bank_queue.size() != 0
+              || vector_queue.size() != 0) begin
+            fail({"packets left over, ", where});
+            status_queue.delete();
+            bank_queue.delete();
+            vector_queue.delete();
+          end
+        end
+      end
+    end
+  endtask
+
   // LINK RESET ALONE
   // The host resets its own link logic too, so it drops its queue and, once the
   // cluster's ready has had time to fall, offers restart_beat at a packet boundary.
@@ -1786,6 +1937,129 @@ module spa_cluster_tb;
     check_flags("after idle", status, '0);
   endtask
 
+  // POWER-UP
+  // Both pins are low from time 0, or are pulled low here when the test follows
+  // another, and are released about 15 ns later, the link first with
+  // +powerup_link_first, the second +powerup_gap_ns later. Nothing is sent until
+  // link_in_ready rises. The cluster must then be halted with nothing armed and
+  // no BIST, L at 256 and pc at 0, with only core_reset_seen among the sticky
+  // flags. link_reset_seen is judged only when the link pin rises well after the
+  // core pin, because the specification sets it then.
+  localparam real    POWERUP_LOW_NS  = 15.0;
+  localparam longint POWERUP_WATCH   = 2700;   // core cycles, past a BIST's length
+  localparam int     POWERUP_RUN     = 511;    // ends at pc 255 only when L is 256
+
+  function automatic string status_fields(input logic [63:0] bits);
+    string names [11] = '{"running", "access_pending", "bist_done", "bist_fail", "spill_collision",
+                          "bank_collision", "write_collision", "vector_drop", "neighbour_drop",
+                          "core_reset_seen", "link_reset_seen"};
+    string text;
+    text = "";
+    for (int i = 0; i < 11; i++) begin
+      if (bits[i]) begin
+        text = {text, " ", names[i]};
+      end
+    end
+    if (bits[23:16] != '0) begin
+      text = {text, " pc"};
+    end
+    if (bits[47:32] != '0) begin
+      text = {text, " bist_fail_instr"};
+    end
+    if (bits[51:48] != '0) begin
+      text = {text, " bist_fail_state"};
+    end
+    if (bits[63:52] != '0 || bits[31:24] != '0 || bits[15:11] != '0) begin
+      text = {text, " reserved bits"};
+    end
+    return text;
+  endfunction
+
+  task automatic test_powerup();
+    logic [63:0] status;
+    logic [63:0] expected;
+    logic [63:0] judged;
+    longint start;
+    longint first_cycle;
+    longint beats_before;
+    real gap_ns;
+    logic link_first;
+    int ticks;
+    gap_ns = 5.0;
+    void'($value$plusargs("powerup_gap_ns=%f", gap_ns));
+    link_first = $test$plusargs("powerup_link_first");
+    check_in_ready_high = 1'b0;
+    host_hold = 1'b0;
+    core_rst_n = 1'b0;
+    link_rst_n = 1'b0;
+    #(POWERUP_LOW_NS);
+    if (link_first) begin
+      link_rst_n = 1'b1;
+      #(gap_ns);
+      core_rst_n = 1'b1;
+    end else begin
+      core_rst_n = 1'b1;
+      #(gap_ns);
+      link_rst_n = 1'b1;
+    end
+    beats_before = beats_received;
+    wait_link_ready("after power-up");
+    ticks = 0;
+    while (!(spill_east_in_ready && spill_west_in_ready)) begin
+      @(core_tick);
+      ticks++;
+      if (ticks == 100) begin
+        fail("spill_*_in_ready stays low after power-up");
+        finish_run();
+      end
+    end
+    check_in_ready_high = 1'b1;
+    if (beats_received != beats_before) begin
+      fail($sformatf("%0d link_out beats after power-up with nothing sent", beats_received - beats_before));
+    end
+
+    // halted, nothing armed, no BIST, over a BIST's length
+    expected = 64'(flag(CORE_RESET_SEEN));
+    judged = '1;
+    if (!link_first && gap_ns >= 50.0) begin
+      expected[LINK_RESET_SEEN] = 1'b1;
+    end else begin
+      judged[LINK_RESET_SEEN] = 1'b0;
+    end
+    first_cycle = core_cycle;
+    forever begin
+      read_status(status);
+      if ((status & judged) != expected) begin
+        fail($sformatf("status %016h %0d cycles after power-up, expected %016h, differs in%s", status,
+                       core_cycle - first_cycle, expected, status_fields((status & judged) ^ expected)));
+      end
+      if (core_cycle >= first_cycle + POWERUP_WATCH) begin
+        break;
+      end
+      strobe(start);
+      wait_core(200);
+    end
+    if (status_queue.size() != 0 || bank_queue.size() != 0 || vector_queue.size() != 0 || out_have_header) begin
+      fail("packets after power-up that nobody asked for");
+      status_queue.delete();
+      bank_queue.delete();
+      vector_queue.delete();
+    end
+
+    // schedule length 256 from the pc wrap
+    send(run_header(POWERUP_RUN));
+    read_status(status);
+    strobe(start);
+    wait_halted();
+    read_status(status);
+    if (status[23:16] != 8'(POWERUP_RUN % 256)) begin
+      fail($sformatf("pc %0d after RUN %0d from power-up, expected %0d of a schedule length of 256",
+                     status[23:16], POWERUP_RUN, POWERUP_RUN % 256));
+    end
+    wait_core(20);
+    vector_queue.delete();
+  endtask
+
   // BIST WITH FAULTED MACROS
   // The SRAM models take their faults from plusargs that carry the macro's
   // number, which is its bit in bist_fail. Every faulted macro must raise its own
@@ -1910,8 +2184,10 @@ module spa_cluster_tb;
       "neighbour":   test_neighbour();
       "output":      test_output();
       "core_reset":  test_core_reset();
+      "core_pulse":  test_core_pulse();
       "link_reset":  test_link_reset();
       "idle":        test_idle();
+      "powerup":     test_powerup();
       "bist_faults": test_bist_faults();
       default:       fail({"unknown test ", name});
     endcase
