@@ -26,6 +26,8 @@ CLUSTER_ECO_CLOCK_SKEW_PS ?= 40
 # Clock pins over this slew at SS get a buffer of their own (eco_clock.tcl).
 # Sign-off's limit is 60 ps at TT, and SS reads about 14% higher.
 CLUSTER_ECO_CLOCK_SLEW_PS ?= 64
+# Pins of one driver further apart than this, in um, get separate buffers.
+CLUSTER_ECO_CLOCK_GROUP_UM ?= 20
 
 # The nets of the delay cells are short, and the long nets that feed them
 # keep the top's layers.
@@ -57,7 +59,7 @@ $(eval $(call flow_stage,spa_cluster,eco,final,))
 cluster_eco_env = VARS_TCL=$(spa_cluster_eco_objects)/vars.tcl \
   ECO_MAX_SLEW_PS=$(CLUSTER_ECO_MAX_SLEW_PS) ECO_SLEW_MARGIN=$(CLUSTER_ECO_SLEW_MARGIN) \
   ECO_CLOCK_SKEW_PATTERN='$(CLUSTER_ECO_CLOCK_SKEW_PATTERN)' ECO_CLOCK_SKEW_PS=$(CLUSTER_ECO_CLOCK_SKEW_PS) \
-  ECO_CLOCK_SLEW_PS=$(CLUSTER_ECO_CLOCK_SLEW_PS) \
+  ECO_CLOCK_SLEW_PS=$(CLUSTER_ECO_CLOCK_SLEW_PS) ECO_CLOCK_GROUP_UM=$(CLUSTER_ECO_CLOCK_GROUP_UM) \
   ECO_SETUP_MARGIN=$(CLUSTER_ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(CLUSTER_ECO_HOLD_MARGIN) \
   ECO_HOLD_ROUNDS=$(CLUSTER_ECO_HOLD_ROUNDS)
 cluster_eco_openroad = $(OPENROAD) -no_init -exit -threads $(NUM_CORES) \

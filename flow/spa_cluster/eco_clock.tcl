@@ -140,6 +140,11 @@ set insertion [expr {([lindex $paths 0] + [lindex $paths 1]) / 2.0}]
 # balance below counts its delay. A tile's pin keeps its own chain. The
 # tree stage holds the clock nets from repair, and the hold is taken off
 # here and back at the end, for the ECO steps that follow.
+#
+# The pins of one driver are grouped by place first, each within
+# ECO_CLOCK_GROUP_UM of its group's centre, and each group gets its own
+# buffer. On cluster-eco-4 one buffer served two groups 176 um apart and
+# drove both over 88 um of wire.
 hold_clock_nets 0
 remove_fillers
 set before [eco_instance_names]
@@ -153,25 +158,57 @@ foreach pin [clock_sink_pins] {
   if {$driver == ""} continue
   dict lappend far [$driver getInst] $iterm
 }
-set split_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
-dict for {driver sinks} $far {
-  set x 0.0
-  set y 0.0
+
+# {x y sinks} for each group
+proc pin_groups {sinks radius} {
+  set groups {}
   foreach sink $sinks {
     set box [$sink getBBox]
-    set x [expr {$x + ([$box xMin] + [$box xMax]) / 2.0 / [llength $sinks]}]
-    set y [expr {$y + ([$box yMin] + [$box yMax]) / 2.0 / [llength $sinks]}]
+    set x [expr {([$box xMin] + [$box xMax]) / 2.0}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2.0}]
+    set found -1
+    for {set index 0} {$index < [llength $groups]} {incr index} {
+      lassign [lindex $groups $index] group_x group_y members
+      if {hypot($x - $group_x, $y - $group_y) <= $radius} {
+        set found $index
+        break
+      }
+    }
+    if {$found < 0} {
+      lappend groups [list $x $y [list $sink]]
+      continue
+    }
+    set count [llength $members]
+    set group_x [expr {($group_x * $count + $x) / ($count + 1)}]
+    set group_y [expr {($group_y * $count + $y) / ($count + 1)}]
+    lset groups $found [list $group_x $group_y [concat $members [list $sink]]]
   }
+  return $groups
+}
+
+set split_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
+set group_radius [expr {$::env(ECO_CLOCK_GROUP_UM) * [[ord::get_db_block] getDbUnitsPerMicron]}]
+dict for {driver sinks} $far {
   set output [[driver_of [[lindex $sinks 0] getNet]] getNet]
   regsub -all {[^A-Za-z0-9]+} [$driver getName] _ label
-  set net [clock_buffer clock_split_eco_$label $output $x $y $split_master]
-  foreach sink $sinks {
-    $sink disconnect
-    $sink connect $net
+  set groups [pin_groups $sinks $group_radius]
+  set index 0
+  foreach group $groups {
+    lassign $group x y members
+    set name clock_split_eco_$label
+    if {[llength $groups] > 1} {
+      append name _$index
+    }
+    set net [clock_buffer $name $output $x $y $split_master]
+    foreach sink $members {
+      $sink disconnect
+      $sink connect $net
+    }
+    dict set ::changed [$net getName] 1
+    puts "Clock ECO: [llength $members] clock pins of [$output getName] moved to $name"
+    incr index
   }
   dict set ::changed [$output getName] 1
-  dict set ::changed [$net getName] 1
-  puts "Clock ECO: [llength $sinks] clock pins of [$output getName] moved to clock_split_eco_$label"
 }
 
 set means [measure $insertion]

@@ -93,10 +93,25 @@ if {[info commands ::global_route_strict] eq ""} {
 # The stage repairs setup only. The tree stage has repaired hold with a
 # margin, and what is left after detailed routing gets delay cells in the
 # top's ECO, judged on extracted parasitics in each mode.
+#
+# NEIGHBOUR INPUT MARGIN
+# From this stage's view on cluster-grt-13 (-10.7 ps) to sign-off after the
+# ECO on cluster-eco-4 (-95.8 ps), the paths from the neighbour spill inputs
+# to the neighbour registers lost about 85 ps, because detailed routing made
+# their select nets longer and moved the routed clock arrivals. The setup
+# repair here sees those inputs SPILL_REPAIR_MARGIN_PS later than their
+# budget. The SDC is read again after it, which sets the budget back.
 if {[info commands ::repair_timing_helper_flow] eq ""} {
   rename ::repair_timing_helper ::repair_timing_helper_flow
   proc ::repair_timing_helper {args} {
+    set ::clock_tree_built 1
+    source $::env(FLOW_FUNC_SDC)
+    set_propagated_clock [all_clocks]
+    set spill_inputs [get_ports {spill_*_in_valid spill_*_in_tag[*] spill_*_in_data[*]}]
+    set_input_delay {*}[at_mean_arrival core_clk] -max [expr {560 + $::env(SPILL_REPAIR_MARGIN_PS)}] $spill_inputs
     ::repair_timing_helper_flow -setup {*}$args
+    source $::env(FLOW_FUNC_SDC)
+    set_propagated_clock [all_clocks]
     repair_design_helper
   }
 }

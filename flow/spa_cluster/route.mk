@@ -22,6 +22,10 @@ export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_ste
 # 1480d3e, routed without this repair.
 export SKIP_INCREMENTAL_REPAIR = 0
 
+# Extra delay on the neighbour spill inputs during that setup repair, in ps
+# (fastroute.tcl, neighbour input margin).
+export SPILL_REPAIR_MARGIN_PS = 60
+
 # The kit has no antenna rules. With overflow left to detailed routing, the
 # antenna pass after global routing dropped its routes, and the parasitics
 # estimate that follows stopped the stage (EST-0005).
