@@ -762,6 +762,38 @@ commit whose files made the run.
      - 52 after pass 14 (47,046 after pass 0)
      - not read
      - 69b9f49
+   * - cluster-trial-place-1
+     - spa_cluster
+     - place (tile's placed views, scratch build)
+     - -139.6 core (flow's view, ideal tile clocks)
+     - -27.1
+     - not read
+     - not run
+     - not run
+     - not read
+     - 2551227
+   * - cluster-trial-grt-6
+     - spa_cluster
+     - global route (tile's tree-stage views), stopped in the repair of
+       design rules (GRT-0183)
+     - -169.1 core after the tree
+     - not read
+     - -69.1 after the tree, buffer cap reached
+     - 0
+     - not run
+     - not read
+     - 2551227 with f479a0d's margin
+   * - cluster-trial-grt-8
+     - spa_cluster
+     - global route, the same, with a full route after the stopped repair
+       (GRT-0171)
+     - as cluster-trial-grt-6
+     - not read
+     - as cluster-trial-grt-6
+     - 0
+     - not run
+     - not read
+     - 2551227 with f479a0d's margin
 
 Records:
 
@@ -801,3 +833,6 @@ Records:
 - ``top-rebuild-signal-reroute.rst``: the top built again with the grid
   halo, and an ECO whose last route takes every signal net again, with its
   slew, clock slew, hold and GDS changes and sign-off's groups on it.
+- ``link-reset-fix-rebuild.rst``: the host link's fix for short core resets
+  and power-up, its tests, the checks on the new RTL, and trial global
+  routes of the top on the tile's tree-stage views.
