@@ -333,17 +333,18 @@ What this means for the chip:
 Open
 ----
 
-- The cluster is not signed off. On the latest top (cluster-eco-4) sign-off
-  reads setup -95.8 ps at SS, most of it from the neighbour spill inputs to
+- The cluster is not signed off. On the last routed top (cluster-eco-4),
+  built before the host link's reset fix and being built again, sign-off
+  read setup -95.8 ps at SS, most of it from the neighbour spill inputs to
   the destination registers, hold -13.2 ps at FF at four scan inputs, 71
   pins over the slew limit, four clock pins over the clock slew limit at
   TT, and 52 routing markers left by its ECO, whose 7 shorts LVS finds.
-  Flat timing across both levels reads -94.7 ps setup at SS and -13.2 ps
+  Flat timing across both levels read -94.7 ps setup at SS and -13.2 ps
   hold at FF.
 - The neighbour spill inputs therefore need about 96 ps more inside the
   cluster than the 560 ps budget leaves at SS. Until that is closed, a chip
   that uses the whole budget on them does not meet timing at SS.
 - The SRAM views are typical only, so SRAM timing and power are estimates.
 - The hand-off views were last written from cluster-eco-4, which is not
-  signed off, and will be written again from the final top (Tailwind-SPA
-  release 1.0 notes).
+  signed off and holds the host link from before its reset fix. They will
+  be written again from the final top (Tailwind-SPA release 1.0 notes).
