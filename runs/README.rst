@@ -762,6 +762,17 @@ commit whose files made the run.
      - 52 after pass 14 (47,046 after pass 0)
      - not read
      - 69b9f49
+   * - tile-functional-eco-6
+     - spa_tile
+     - whole tile rebuilt on a new machine, through its functional ECO;
+       ``signoff run`` SIGNOFF PASS
+     - +3.9 (sign-off)
+     - 0
+     - +12.7 (sign-off)
+     - 0
+     - 0 after pass 7 (21,943 after pass 0)
+     - 4,265.6
+     - 2836e9b (tile files unchanged since)
    * - cluster-trial-place-1
      - spa_cluster
      - place (tile's placed views, scratch build)

@@ -7,6 +7,21 @@ were fixed in the RTL at 2551227, and the top is built again from synthesis.
 The tile, which does not contain the link, is built again from unchanged
 files.
 
+The tile rebuilt
+----------------
+
+``make spa_tile-functional_eco`` on eight threads took 3 hours 20 minutes
+(tree 25 min, global route 56 min, detailed route 1 h 37 min). The detailed
+route repeated tile-route-3 pass for pass, from 21,943 markers after the
+first pass to none, and the timing ECO made the same 64 swaps.
+Sign-off judged it whole (tile-functional-eco-6)::
+
+    SIGNOFF PASS spa_tile_eco: 29 passed; not applicable: macros, antenna,
+    rebuilt, levels, faults
+
+with setup +3.9 ps, hold +12.7 ps and 12.311 mW, the figures of
+tile-functional-eco-5, and the record check within 2% of them.
+
 Short core reset
 ----------------
 
@@ -123,8 +138,8 @@ the stage is not yet known.
 Not run
 -------
 
-- The routed tile, its sign-off, and the rebuilt top past synthesis were
-  not finished when this record was written.
+- The rebuilt top had not passed its global route when this record was
+  written.
 - The ECO's clock-slew grouping (f479a0d) was checked on a made-up set of
   pins only.
 - DRC and LVS were not run.
