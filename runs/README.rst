@@ -805,6 +805,26 @@ commit whose files made the run.
      - not run
      - not read
      - 2551227 with f479a0d's margin
+   * - cluster-cts-12
+     - spa_cluster
+     - tree, rebuilt from synthesis on the tile's final views
+     - -62.7 core
+     - not read
+     - +2.5
+     - not run
+     - not run
+     - not read
+     - e392787
+   * - cluster-grt-14
+     - spa_cluster
+     - global route, neighbour input margin of 60 ps in the setup repair
+     - -2.3 core
+     - -0.011
+     - -92.3 (left to the ECO)
+     - 0
+     - not run
+     - not read
+     - e392787
 
 Records:
 

@@ -135,11 +135,46 @@ those inputs 60 ps later than their budget, and reads the SDC again after it
 read. The trial routes stopped before the repair, so the margin's effect on
 the stage is not yet known.
 
+The rebuilt top
+---------------
+
+Once the tile was signed off, ``make spa_cluster-eco`` built the top from
+synthesis on the tile's final views, with the RTL of 2551227 and the flow of
+f479a0d (commit e392787). Placement (cluster-place-17) and the tree
+(cluster-cts-12) took about 40 minutes together. The tree stage balanced
+the gate branches to 610.5 ps and put the tile pins at 363.5 to 374.1 ps for
+a tile insertion of 333.1 ps. Its hold repair reached the buffer cap, as on
+earlier tops (RSZ-0060 after 2,670 cells), and the leftover pass cleared
+the 966 scan inputs it left. The stage ended at -62.7 ps of setup and
++2.5 ps of hold in the flow's view.
+
+The global route (cluster-grt-14) took 38 minutes, 18 of them routing, and
+ended without overflow. It did not meet GRT-0183. The setup repair with
+the neighbour input margin ended at -42.5 ps with the margin in place, the
+worst endpoint on a neighbour register (``destination[4].u_neighbour``),
+so those paths stand at about +17.5 ps without it. With the budget set back
+the stage read:
+
+=============================== =============== ===============
+Figure (flow's view)            cluster-grt-13  cluster-grt-14
+=============================== =============== ===============
+setup WNS                       -10.7 ps        -2.3 ps
+setup endpoints missing         not read        8
+setup TNS                       not read        -0.011 ns
+hold WNS (left to the ECO)      -88.8 ps        -92.3 ps
+overflow                        0               0
+wire length                     not read        2.07 m
+=============================== =============== ===============
+
+Whether the margin carries through detailed routing and the ECO is judged
+on the routed top. Its detailed route started at 09:15 on 12 threads and
+had 2,166 markers at 10% of its first pass.
+
 Not run
 -------
 
-- The rebuilt top had not passed its global route when this record was
-  written.
+- The rebuilt top's detailed route, final stage and ECO, and sign-off on
+  them, had not run when this record was written.
 - The ECO's clock-slew grouping (f479a0d) was checked on a made-up set of
   pins only.
 - DRC and LVS were not run.
