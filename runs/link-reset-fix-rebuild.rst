@@ -166,6 +166,12 @@ overflow                        0               0
 wire length                     not read        2.07 m
 =============================== =============== ===============
 
+Sign-off's size, structure, crossings, equiv and rtl checks passed on the
+global-routed database, and gatesim passed 24 of 24 on it and on the
+synthesized netlist, each run from three random starts and from all ones
+(a scratch copy of the configuration with ``files.odb`` on
+``5_1_grt.odb``).
+
 Whether the margin carries through detailed routing and the ECO is judged
 on the routed top. Its detailed route started at 09:15 on 12 threads and
 had 2,166 markers at 10% of its first pass.
