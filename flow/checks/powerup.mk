@@ -18,9 +18,9 @@ powerup_dir := $(BUILD)/spa_cluster/checks/powerup
 powerup_files = $(shell $(PYTHON) -c 'import json; d = json.load(open("designs/spa_cluster.json")); \
   print(" ".join(d["files"] + d["bench"]["files"]))')
 
-powerup_bad_case := tests/cases/powerup_flush_without_handshake
+powerup_bad_rtl := $(powerup_dir)/bad_rtl
 powerup_bad_files = $(filter-out rtl/spa_link.sv rtl/spa_link_flush.sv,$(powerup_files)) \
-  $(powerup_bad_case)/spa_link.sv $(powerup_bad_case)/spa_link_flush.sv
+  $(powerup_bad_rtl)/rtl/spa_link.sv $(powerup_bad_rtl)/rtl/spa_link_flush.sv
 
 # RUNS
 # One line a run, its name and then its plusargs. The handshake states are
@@ -97,6 +97,10 @@ spa_cluster-powerup: eco-rtl
 # vector_drop.
 .PHONY: spa_cluster-powerup-bad
 spa_cluster-powerup-bad: eco-rtl
+	rm -rf $(powerup_bad_rtl)
+	mkdir -p $(powerup_bad_rtl)/rtl
+	cp rtl/spa_link.sv rtl/spa_link_flush.sv $(powerup_bad_rtl)/rtl/
+	patch -p0 --no-backup-if-mismatch -d $(powerup_bad_rtl) < tests/cases/powerup_flush_without_handshake/revert.patch
 	if $(call powerup_check,$(powerup_dir)/bad,$(powerup_bad_files),$(powerup_dir)/bad.rpt); then \
 	  echo "power-up check passed the flush handshake of 2836e9b"; exit 1; fi
 	grep -q '^powerup FAIL' $(powerup_dir)/bad.rpt
