@@ -173,8 +173,8 @@ synthesized netlist, each run from three random starts and from all ones
 ``5_1_grt.odb``).
 
 Whether the margin carries through detailed routing and the ECO is judged
-on the routed top. Its detailed route started at 09:15 on 12 threads and
-had 2,166 markers at 10% of its first pass.
+on the routed top. Its detailed route runs on 12 threads. The first pass
+took 22 minutes and left 45,526 markers (43,994 on cluster-route-7).
 
 Not run
 -------
