@@ -825,6 +825,16 @@ commit whose files made the run.
      - not run
      - not read
      - e392787
+   * - cluster-route-8
+     - spa_cluster
+     - detailed route of cluster-grt-14, ten passes on 12 threads
+     - not read
+     - not read
+     - not read
+     - 0
+     - 40 after pass 9 (45,526 after pass 0)
+     - not read
+     - e392787
 
 Records:
 

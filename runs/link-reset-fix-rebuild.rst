@@ -173,14 +173,21 @@ synthesized netlist, each run from three random starts and from all ones
 ``5_1_grt.odb``).
 
 Whether the margin carries through detailed routing and the ECO is judged
-on the routed top. Its detailed route runs on 12 threads. The first pass
-took 22 minutes and left 45,526 markers (43,994 on cluster-route-7).
+on the routed top. Its detailed route (cluster-route-8) took 1 hour 33
+minutes on 12 threads and converged as cluster-route-7 had::
+
+    Number of violations = 45526, 15711, 15060, 2849, 1324, 696, 497, 365,
+    292, 119, 40
+
+The 40 markers are 19 end-of-line keep-out, 9 spacing, 8 shorts, 3
+end-of-line spacing and one cut spacing (42 on cluster-route-7). The ECO's
+last route takes all of them up.
 
 Not run
 -------
 
-- The rebuilt top's detailed route, final stage and ECO, and sign-off on
-  them, had not run when this record was written.
+- The rebuilt top's final stage and ECO, and sign-off on them, had not
+  ended when this record was written.
 - The ECO's clock-slew grouping (f479a0d) was checked on a made-up set of
   pins only.
 - DRC and LVS were not run.
