@@ -181,13 +181,17 @@ minutes on 12 threads and converged as cluster-route-7 had::
 
 The 40 markers are 19 end-of-line keep-out, 9 spacing, 8 shorts, 3
 end-of-line spacing and one cut spacing (42 on cluster-route-7). The ECO's
-last route takes all of them up.
+last route takes all of them up. The final stage's report, in the flow's view on
+extracted parasitics and before the ECO's clock step, read setup
+-156.7 ps at 508 endpoints (TNS -14.6 ns), the worst at the clock gate of
+``u_state/request[4]``, hold -138.9 ps at ``u_sequencer/start_q`` from
+``sched_start``, and 308 pins over the slew limit. The ECO stage had
+started its clock step when this work ended, and was stopped with it.
 
 Not run
 -------
 
-- The rebuilt top's final stage and ECO, and sign-off on them, had not
-  ended when this record was written.
+- The rebuilt top's ECO, and sign-off on the routed top, have not run.
 - The ECO's clock-slew grouping (f479a0d) was checked on a made-up set of
   pins only.
 - DRC and LVS were not run.
