@@ -1,17 +1,28 @@
 # ECO CELLS
 # Shared by the ECO steps that add cells to a routed database.
+set ::eco_cells_dir [file dirname [info script]]
 
 # A routed database with one mode's constraints and its propagated clocks,
 # timed on parasitics extracted from its wires. They reach the timer only
 # through a SPEF read for each corner. Scan enable is held as the mode's SDC
 # has it, not left free as the implementation flow leaves it.
+#
+# OpenRCX rewrites every wire that it extracts and drops the router's
+# minimum-area patches from it. The clock nets keep their wires through the
+# ECO's last route, so they lost their patches on cluster-eco-4. The
+# parasitics are therefore extracted in a session of its own that writes no
+# database.
 proc eco_load_extracted {odb sdc spef} {
   unset -nocomplain ::env(FLOW_SCAN_EN_FREE)
+  set ::env(ECO_EXTRACT_ODB) $::env(RESULTS_DIR)/$odb
+  set ::env(ECO_EXTRACT_SPEF) $::env(RESULTS_DIR)/$spef
+  exec $::env(ECO_OPENROAD) -no_init -exit -threads [ord::thread_count] \
+    -log $::env(LOG_DIR)/[file rootname $spef]_extract.log \
+    $::eco_cells_dir/eco_extract.tcl >@ stdout 2>@ stderr
+
   set ::clock_tree_built 1
   load_design $odb $sdc
   set_propagated_clock [all_clocks]
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
-  write_spef $::env(RESULTS_DIR)/$spef
   foreach corner $::env(CORNERS) {
     read_spef -corner $corner $::env(RESULTS_DIR)/$spef
   }

@@ -47,7 +47,7 @@ spa_cluster_eco_results := $(BUILD)/spa_cluster/results/asap7/spa_cluster/eco
 spa_cluster_eco_objects := $(BUILD)/spa_cluster/objects/asap7/spa_cluster/eco
 spa_cluster_eco_reports := $(BUILD)/spa_cluster/reports/asap7/spa_cluster/eco
 spa_cluster_eco_inputs := flow/spa_cluster/eco.mk flow/spa_cluster/eco_clock.tcl \
-  flow/spa_cluster/clock_buffers.tcl flow/common/eco_cells.tcl flow/common/eco.tcl flow/common/eco_slew.tcl \
+  flow/spa_cluster/clock_buffers.tcl flow/common/eco_cells.tcl flow/common/eco_extract.tcl flow/common/eco.tcl flow/common/eco_slew.tcl \
   flow/common/eco_hold.tcl flow/common/eco_route.tcl scripts/eco_apply.py scripts/eco_hold_routes.py scripts/eco_reroute_signals.py \
   scripts/def_wire_stubs.py \
   constraints/spa_cluster.func.sdc constraints/spa_cluster.shift.sdc
@@ -56,7 +56,7 @@ spa_cluster_eco_output := $(spa_cluster_eco_results)/6_final.gds
 spa_cluster_eco_settings := SPA_CLUSTER_ROUTE_CORES
 $(eval $(call flow_stage,spa_cluster,eco,final,))
 
-cluster_eco_env = VARS_TCL=$(spa_cluster_eco_objects)/vars.tcl \
+cluster_eco_env = VARS_TCL=$(spa_cluster_eco_objects)/vars.tcl ECO_OPENROAD=$(OPENROAD) \
   ECO_MAX_SLEW_PS=$(CLUSTER_ECO_MAX_SLEW_PS) ECO_SLEW_MARGIN=$(CLUSTER_ECO_SLEW_MARGIN) \
   ECO_CLOCK_SKEW_PATTERN='$(CLUSTER_ECO_CLOCK_SKEW_PATTERN)' ECO_CLOCK_SKEW_PS=$(CLUSTER_ECO_CLOCK_SKEW_PS) \
   ECO_CLOCK_SLEW_PS=$(CLUSTER_ECO_CLOCK_SLEW_PS) ECO_CLOCK_GROUP_UM=$(CLUSTER_ECO_CLOCK_GROUP_UM) \
