@@ -835,6 +835,16 @@ commit whose files made the run.
      - 40 after pass 9 (45,526 after pass 0)
      - not read
      - e392787
+   * - cluster-eco-5
+     - spa_cluster
+     - ECO of 5da3126 on cluster-route-8: extraction in a session of its own, clock step with 474 delay buffers and 7 clock pins given buffers by group, 109 faster cells, 49 slew splits, 1,436 delay cells, every signal net routed again with the clock nets held (3 h 1 min on 12 threads); judged by ``signoff run`` in groups
+     - -158.6 core (sign-off)
+     - -22.33 (sign-off)
+     - -18.3 FF, SS and TT pass (sign-off)
+     - 0 (cluster-grt-14)
+     - 44 after pass 15 (51,024 after pass 0)
+     - 11,475 (make metrics, taps included)
+     - 5da3126
 
 Records:
 
@@ -877,3 +887,5 @@ Records:
 - ``link-reset-fix-rebuild.rst``: the host link's fix for short core resets
   and power-up, its tests, the checks on the new RTL, and trial global
   routes of the top on the tile's tree-stage views.
+- ``rebuilt-top-eco.rst``: the ECO of the top rebuilt on the host link fix,
+  the routed wires that extraction rewrote, and sign-off's groups on it.
