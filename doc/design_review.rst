@@ -64,7 +64,7 @@ in the pending list (``signoff/pending``).
      - Four scan chains could not hold a 24-entry tile
      - medium
      - Five chains a tile, at most 48 at the top
-     - scan shift simulation on the final netlists (``make spa_tile-scan-sim`` and ``spa_cluster-scan-sim``): five chains of 473 to 476 flops a tile (tile-eco-1), and all 48 chains of 473 to 880 flops shift over the cluster (cluster-route-4), again with 473 to 879 flops on the final netlist after the top's ECO (cluster-eco-3 and cluster-eco-4)
+     - scan shift simulation on the final netlists (``make spa_tile-scan-sim`` and ``spa_cluster-scan-sim``): five chains of 473 to 476 flops a tile (tile-eco-1), and all 48 chains of 473 to 880 flops shift over the cluster (cluster-route-4), again with 473 to 879 flops on the final netlist after the top's ECO (cluster-eco-3, cluster-eco-4 and cluster-eco-5)
    * - DR-10
      - Neighbour ports accepted spills during this cluster's reset
      - medium
@@ -74,7 +74,7 @@ in the pending list (``signoff/pending``).
      - The top's IR share could not hold over the tile row with one source point a bump
      - high
      - 2.0% top and 0.4% tile; bumps feed M9 over 16 um pads; M8 and M9 straps lined up with the bumps
-     - ``signoff`` ir at both levels and IR maps of both rails (``make spa_tile-ir-maps`` and ``spa_cluster-ir-maps``). Tile: 0.228% on VDD and 0.248% on VSS against 0.4% (tile-eco-2). Top: VDD 3.43% against 2.0%, a miss, and VSS 1.57% (cluster-route-4); after the grid's halos were narrowed, VDD 1.11% and VSS 2.27%, a miss on the first row above the tiles (cluster-route-6 and cluster-eco-3). With the tile grid's north halo narrowed to 0.5 um, VDD 1.11% and VSS 1.07%, both passing, and with the tile's drop at 1.25 times the power, 1.68% and 1.64% against 3% (cluster-eco-4)
+     - ``signoff`` ir at both levels and IR maps of both rails (``make spa_tile-ir-maps`` and ``spa_cluster-ir-maps``). Tile: 0.228% on VDD and 0.248% on VSS against 0.4% (tile-eco-2). Top: VDD 3.43% against 2.0%, a miss, and VSS 1.57% (cluster-route-4); after the grid's halos were narrowed, VDD 1.11% and VSS 2.27%, a miss on the first row above the tiles (cluster-route-6 and cluster-eco-3). With the tile grid's north halo narrowed to 0.5 um, VDD 1.11% and VSS 1.07%, both passing, and with the tile's drop at 1.25 times the power, 1.68% and 1.64% against 3% (cluster-eco-4, and again on cluster-eco-5)
    * - DR-12
      - SRAM power was counted twice
      - medium

@@ -67,24 +67,24 @@ with the bump rows. The IR analysis feeds each rail at twelve points on the
 M9 straps under each pad.
 
 Power at TT in the power-virus workload, on the routed top after its ECO
-(cluster-eco-4):
+(cluster-eco-5):
 
 ======================================= ==================== ===============================
 Figure                                  Value                Run
 ======================================= ==================== ===============================
-cluster, sustained                      232.3 mW             sign-off on cluster-eco-4
-cluster at 1.25 times, the IR basis     290 mW               derived from the above
-tile standard cells, each of eight      12.31 mW             tile-functional-eco-5
-top standard cells                      42.7 mW              ``make spa_cluster-idle-power``
-                                                             on cluster-eco-4
+cluster, sustained                      233.7 mW             sign-off on cluster-eco-5
+cluster at 1.25 times, the IR basis     292 mW               derived from the above
+tile standard cells, each of eight      12.31 mW             tile-functional-eco-6
+top standard cells                      44.0 mW              ``make spa_cluster-idle-power``
+                                                             on cluster-eco-5
 SRAMs, each 256x256 / each 256x64       5.02 to 5.05 mW /    ``make spa_cluster-sram-power``
-                                        2.59 to 2.66 mW      on cluster-eco-4
-idle to sustained, standard cells       5.05% (top 12.66%,   ``make spa_cluster-idle-power``
-                                        tile 1.75%)          on cluster-eco-4
+                                        2.58 to 2.66 mW      on cluster-eco-5
+idle to sustained, standard cells       5.61% (top 14.25%,   ``make spa_cluster-idle-power``
+                                        tile 1.75%)          on cluster-eco-5
 ======================================= ==================== ===============================
 
 Idle is the bench's ``idle`` run: clocks running, every tile halted awaiting
-the host. Its standard-cell power comes to 7.1 mW (top 5.4 mW, tiles
+the host. Its standard-cell power comes to 8.0 mW (top 6.3 mW, tiles
 8 x 0.216 mW). SRAM power in idle was not measured. On the same top,
 97.11% of the cluster's flops are behind a clock gate (``make metrics``):
 99.87% in a tile and 89.5% in the top, whose neighbour registers have no
@@ -100,9 +100,9 @@ to them.
 Drop                                  Limit   VDD           VSS           Run
 ===================================== ======= ============= ============= ================================
 tile, its pins to its cells           0.4%    0.228%        0.248%        tile-eco-2, tile-functional-eco-4
-top, pads to tile pins and top cells  2.0%    1.11%         1.07%         sign-off on cluster-eco-4
+top, pads to tile pins and top cells  2.0%    1.11%         1.07%         sign-off on cluster-eco-5
 both levels at 1.25 times the power   3%      1.68%         1.64%         ``make spa_cluster-ir-maps`` on
-                                                                          cluster-eco-4
+                                                                          cluster-eco-5
 ===================================== ======= ============= ============= ================================
 
 So VDD leaves 1.32 points of the 3% to the chip and VSS 1.36 points. The
@@ -116,9 +116,10 @@ and are asynchronous. Both run at 100 MHz in scan shift. Port budgets count
 from the mean clock arrival at the cluster's registers, so the chip must
 balance each cluster's clock pin against its insertion. The hand-off timing
 models of cluster-route-4 gave a largest clock tree path of 846, 642 and
-534 ps at SS, TT and FF. On cluster-eco-4 the ECO's clock step balances
-the top's branches to 689.3 ps at SS, and sign-off's port-register skew is
-within 62.5 ps at SS, TT and FF.
+534 ps at SS, TT and FF. On cluster-eco-5 the ECO's clock step balances
+the top's branches to 759.7 ps at SS in the flow's view, and clocks the
+neighbour registers 40 ps later. Sign-off's port-register skew is 83.0 ps
+at SS there, over the 62.5 ps limit, at those registers.
 
 Neighbour spills
 ----------------
@@ -333,18 +334,17 @@ What this means for the chip:
 Open
 ----
 
-- The cluster is not signed off. On the last routed top (cluster-eco-4),
-  built before the host link's reset fix and being built again, sign-off
-  read setup -95.8 ps at SS, most of it from the neighbour spill inputs to
-  the destination registers, hold -13.2 ps at FF at four scan inputs, 71
-  pins over the slew limit, four clock pins over the clock slew limit at
-  TT, and 52 routing markers left by its ECO, whose 7 shorts LVS finds.
-  Flat timing across both levels read -94.7 ps setup at SS and -13.2 ps
-  hold at FF.
-- The neighbour spill inputs therefore need about 96 ps more inside the
-  cluster than the 560 ps budget leaves at SS. Until that is closed, a chip
-  that uses the whole budget on them does not meet timing at SS.
+- The cluster is not signed off. On the last routed top (cluster-eco-5),
+  sign-off read setup -158.6 ps at SS, most of it from the tiles' spill
+  outputs to the destination registers beside far tiles, hold -18.3 ps at
+  FF, 100 pins over the slew limit, port-register skew of 83.0 ps, and 44
+  routing markers left by its ECO. Flat timing across both levels read
+  -164.1 ps setup at SS and -24.2 ps hold at FF.
+- The neighbour spill inputs need up to 25 ps more inside the cluster than
+  the 560 ps budget leaves at SS (22 endpoints). Until that is closed, a
+  chip that uses the whole budget on them does not meet timing at SS.
 - The SRAM views are typical only, so SRAM timing and power are estimates.
 - The hand-off views were last written from cluster-eco-4, which is not
-  signed off and holds the host link from before its reset fix. They will
+  signed off and holds the host link from before its reset fix, and they
+  were lost with that build machine. They will
   be written again from the final top (Tailwind-SPA release 1.0 notes).

@@ -71,24 +71,25 @@ awaiting the host.
 Known limits
 ------------
 
-The figures below are from the latest routed top, cluster-eco-4 (the top
-built again from its floorplan, cluster-route-7, through its ECO stage at
-69b9f49), which is not signed off.
+The figures below are from the latest routed top, cluster-eco-5 (the top
+built again from synthesis on the host link fix, cluster-route-8, through
+its ECO stage at 5da3126), which is not signed off.
 
-- Setup misses by 95.8 ps at SS (172 endpoints; 151 from the neighbour
-  spill inputs to the destination registers). Hold passes at SS and TT and
-  misses by 13.2 ps at FF at four scan inputs.
-- 71 pins are over the 320 ps slew limit at SS, and four clock pins over
-  the 60 ps clock slew limit at TT. Port-register skew is within its limit.
+- Setup misses by 158.6 ps at SS (457 endpoints; 367 from the tiles' spill
+  outputs to the destination registers beside other tiles). Hold passes at
+  SS and TT and misses by 18.3 ps at FF at 68 endpoints.
+- 100 pins are over the 320 ps slew limit at SS. Port-register skew is
+  83.0 ps at SS against 62.5 ps, at the neighbour registers. Clock slew is
+  within its limit.
 - Static IR drop passes at the top (VDD 1.11%, VSS 1.07%), and with the
   tile's drop at 1.25 times the power reads 1.68% and 1.64% against 3%.
-- The ECO's route left 52 markers, whose 7 shorts LVS finds as 4, so
-  routing, DRC and LVS fail on this top. Sign-off's DRC deck was not run
-  on it.
-- Flat timing across both levels misses by 94.7 ps for setup at SS and by
-  13.2 ps for hold at FF.
+- The ECO's route left 44 markers (15 shorts), so routing and DRC fail on
+  this top. Sign-off's routing check, DRC deck and LVS were not run to the
+  end on it.
+- Flat timing across both levels misses by 164.1 ps for setup at SS and by
+  24.2 ps for hold at FF.
 - The SRAM views are typical only, so SRAM timing carries 10% derates and
-  SRAM power is an estimate. The 256x64 macros draw 2.59 to 2.66 mW from
+  SRAM power is an estimate. The 256x64 macros draw 2.58 to 2.66 mW from
   their Liberty alone, over the plan's 2 mW, and are counted at that figure.
 - The SDCs read ``/opt/signoff/sdc.tcl`` to count port budgets from the mean
   clock arrival, so they do not read in a tool set without that file.

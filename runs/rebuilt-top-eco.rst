@@ -101,9 +101,34 @@ step found 72 of them with no setup slack left for a delay cell. Port skew fails
 late for setup, since their arrival now stands 83 ps after the mean of the
 port registers. None of these was fixed in this work.
 
+Power and IR
+------------
+
+The layout group (placement, macros, grid, power, ir and levels, with
+``--record``) passed, and its goals check stopped only because that run
+had no bench figure to judge. The static drop is the same as on
+cluster-eco-4:
+
+=============================== ================ ================
+Figure                          cluster-eco-4    cluster-eco-5
+=============================== ================ ================
+power in the workload, TT       232.3 mW         233.7 mW
+IR, top, VDD / VSS              1.11% / 1.07%    1.11% / 1.07%
+IR with the tile, 1.25 x power  1.68% / 1.64%    1.68% / 1.64%
+idle to sustained, cluster      5.05%            5.61%
+idle to sustained, top alone    12.66%           14.25%
+=============================== ================ ================
+
+The top's own idle ratio rose with its cells (44.0 mW sustained, 6.3 mW
+idle) and stands close to 15%, although the requirement is met over the
+cluster. The gated share is unchanged at 97.11%.
+
 Not run
 -------
 
 - Sign-off's routing check and the DRC deck: each takes hours on the top,
   and the route's 44 markers already fail both.
+- LVS: started beside the other groups, its worker was stopped by the
+  machine's memory at 29 GB. It was started again alone at the end of this
+  work.
 - The hand-off views were not written again from this top.
