@@ -338,7 +338,7 @@ Open
   sign-off read setup -158.6 ps at SS, most of it from the tiles' spill
   outputs to the destination registers beside far tiles, hold -18.3 ps at
   FF, 100 pins over the slew limit, port-register skew of 83.0 ps, and 44
-  routing markers left by its ECO. Flat timing across both levels read
+  routing markers left by its ECO, whose shorts LVS finds as 12. Flat timing across both levels read
   -164.1 ps setup at SS and -24.2 ps hold at FF.
 - The neighbour spill inputs need up to 25 ps more inside the cluster than
   the 560 ps budget leaves at SS (22 endpoints). Until that is closed, a

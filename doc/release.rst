@@ -84,8 +84,8 @@ its ECO stage at 5da3126), which is not signed off.
 - Static IR drop passes at the top (VDD 1.11%, VSS 1.07%), and with the
   tile's drop at 1.25 times the power reads 1.68% and 1.64% against 3%.
 - The ECO's route left 44 markers (15 shorts), so routing and DRC fail on
-  this top. Sign-off's routing check, DRC deck and LVS were not run to the
-  end on it.
+  this top, and LVS finds 12 shorts among their nets. Sign-off's routing
+  check and DRC deck were not run on it.
 - Flat timing across both levels misses by 164.1 ps for setup at SS and by
   24.2 ps for hold at FF.
 - The SRAM views are typical only, so SRAM timing carries 10% derates and

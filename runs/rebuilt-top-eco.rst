@@ -128,7 +128,7 @@ Not run
 
 - Sign-off's routing check and the DRC deck: each takes hours on the top,
   and the route's 44 markers already fail both.
-- LVS: started beside the other groups, its worker was stopped by the
-  machine's memory at 29 GB. It was started again alone at the end of this
-  work.
+- LVS, first started beside the other groups, was stopped by the
+  machine's memory at 29 GB. Run alone, it found 12 shorts, all among the
+  nets of the route's markers, and passed its other six items.
 - The hand-off views were not written again from this top.
