@@ -1,10 +1,10 @@
 # HOLD ECO ON THE ROUTED DATABASE
 # Hold misses are read in one mode at a time, with its own case analysis, as
-# sign-off reads them, on extracted parasitics. Each capturing pin under the
-# margin gets a delay cell in front of it, placed beside it, as long as the
-# setup slack at that pin can pay for the cell. Only the new cells move in
-# legalization, and the nets on them are routed again later while every
-# other net is held (scripts/eco_hold_routes.py, eco_route.tcl).
+# sign-off reads them, on extracted parasitics. Each miss gets a delay cell
+# in front of the pin nearest its capturing pin, along its shortest path,
+# whose setup slack can pay for the cell, and the cell is placed beside that
+# pin. Only the new cells move in legalization, and the nets on them are
+# routed again later (eco_route.tcl).
 source [file dirname [info script]]/orfs_env.tcl
 source $::env(SCRIPTS_DIR)/load.tcl
 source [file dirname [info script]]/eco_cells.tcl
@@ -23,7 +23,8 @@ set setup_margin $::env(ECO_SETUP_MARGIN)
 # DELAY CELLS
 # Each round gives every pin still under the margin the smallest delay cell
 # whose rough delay at SS covers its miss, or the largest if none does. The
-# next round reads the pins again and takes what is left.
+# next round reads the pins again and takes what is left. Path slacks are
+# read in seconds and pin slacks in the SDC's picoseconds.
 set delay_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
 set delay_ps {12 22 35 50}
 
@@ -37,17 +38,26 @@ for {set round 0} {$round < $::env(ECO_HOLD_ROUNDS)} {incr round} {
     set name [get_full_name $pin]
     if {[dict exists $pins $name]} continue
     if {[$pin is_top_level_port]} continue
-    dict set pins $name [list $pin [$path slack]]
+    dict set pins $name [list $pin [expr {[$path slack] * 1e12}] [[$path path] pins]]
   }
   puts "Hold ECO ($mode): round $round, [dict size $pins] pins under $margin ps"
   if {![dict size $pins]} break
 
+  # PLACE OF EACH CELL
+  # A capturing pin that also ends long setup paths has no slack for a
+  # cell. On cluster-eco-5 the data pins of the destination registers missed
+  # hold from the near tiles and setup from the far ones, and 72 were left.
+  # The path is walked back from its capturing pin over the inputs of its
+  # cells, as far as the launching clock pin, and the cell goes in front of
+  # the first input whose setup slack covers it, so that only the short
+  # paths through that input are delayed.
   set count 0
   set skipped 0
+  set upstream 0
+  set taken [dict create]
   dict for {name entry} $pins {
-    lassign $entry pin slack
+    lassign $entry pin slack path_pins
     set need [expr {$margin - $slack}]
-    set setup [get_property $pin slack_max]
     set choice [lindex $delay_cells end]
     set cost [lindex $delay_ps end]
     foreach cell $delay_cells delay $delay_ps {
@@ -57,16 +67,36 @@ for {set round 0} {$round < $::env(ECO_HOLD_ROUNDS)} {incr round} {
         break
       }
     }
-    if {$setup ne "" && $setup < $cost + $setup_margin} {
-      puts [format "Hold ECO ($mode): %s left, hold %.1f ps, setup %.1f ps" $name $slack $setup]
+    if {[lindex $path_pins 0] ne $pin} {
+      set path_pins [lreverse $path_pins]
+    }
+    set place ""
+    foreach candidate $path_pins {
+      if {[$candidate is_top_level_port] || [sta::is_clock $candidate]} break
+      if {[get_property $candidate direction] != "input"} continue
+      set setup [get_property $candidate slack_max]
+      if {$setup eq "" || $setup >= $cost + $setup_margin} {
+        set place $candidate
+        break
+      }
+    }
+    if {$place == ""} {
+      puts [format "Hold ECO ($mode): %s left, hold %.1f ps, setup %.1f ps" $name $slack [get_property $pin slack_max]]
       incr skipped
       continue
     }
+    set place_name [get_full_name $place]
+    if {[dict exists $taken $place_name]} continue
+    dict set taken $place_name 1
+    if {$place_name != $name} {
+      incr upstream
+    }
     set cell_name hold_eco_${mode}_${round}_$count
-    insert_buffer -buffer_cell $choice -load_pins [get_pins $name] \
+    insert_buffer -buffer_cell $choice -load_pins [get_pins $place_name] \
       -buffer_name $cell_name -net_name ${cell_name}_net
     incr count
   }
+  puts "Hold ECO ($mode): round $round, $upstream of the cells ahead of the capturing pin"
   puts "Hold ECO ($mode): round $round, $count delay cells added, $skipped pins without setup slack for one"
   if {!$count} break
 }

@@ -46,13 +46,13 @@ proc pin_location {pin} {
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
-remove_fillers
-set before [eco_instance_names]
-set buffer_master BUFx12f_ASAP7_75t_R
-set shortest [expr {round(20.0 * $dbu)}]
-set count 0
-set short 0
-dict for {name net} $targets {
+# A net that still spans more than twice the shortest split after its
+# first buffer is split once more on the buffer's side. On cluster-eco-5
+# one split left the scan enable pins of u_state and of the neighbour
+# registers at up to 451.7 ps at SS. The buffers are SLVT, as an RVT
+# BUFx12f took 116 ps on the top's worst setup path there.
+proc split_far {net count depth} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
   set driver ""
   set loads {}
   foreach pin [get_pins -of_objects $net] {
@@ -67,7 +67,9 @@ dict for {name net} $targets {
       set driver $port
     }
   }
-  if {$driver == "" || ![llength $loads]} continue
+  if {$driver == "" || ![llength $loads]} {
+    return $count
+  }
   lassign [pin_location $driver] driver_x driver_y
   set span 0
   set distances {}
@@ -77,10 +79,12 @@ dict for {name net} $targets {
     lappend distances $distance
     set span [expr {max($span, $distance)}]
   }
-  if {$span < $shortest} {
-    puts "Slew ECO: $name spans [format %.1f [expr {double($span) / $dbu}]] um, left as it is"
-    incr short
-    continue
+  if {$span < $::shortest * ($depth == 0 ? 1 : 2)} {
+    if {$depth == 0} {
+      puts "Slew ECO: [get_full_name $net] spans [format %.1f [expr {double($span) / $dbu}]] um, left as it is"
+      incr ::short
+    }
+    return $count
   }
   set far {}
   set sum_x 0
@@ -94,12 +98,26 @@ dict for {name net} $targets {
   }
   set x [expr {round(($driver_x + double($sum_x) / [llength $far]) / 2.0)}]
   set y [expr {round(($driver_y + double($sum_y) / [llength $far]) / 2.0)}]
-  insert_buffer -buffer_cell $buffer_master -load_pins $far \
+  insert_buffer -buffer_cell $::buffer_master -load_pins $far \
     -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
     -buffer_name slew_eco_$count -net_name slew_eco_${count}_net
   incr count
+  if {$depth < 1} {
+    set count [split_far [get_nets -of_objects [lindex $far 0]] $count [expr {$depth + 1}]]
+  }
+  return $count
 }
-puts "Slew ECO: $count nets split, $short shorter than 20 um left"
+
+remove_fillers
+set before [eco_instance_names]
+set buffer_master BUFx12f_ASAP7_75t_SL
+set shortest [expr {round(20.0 * $dbu)}]
+set short 0
+set count 0
+dict for {name net} $targets {
+  set count [split_far $net $count 0]
+}
+puts "Slew ECO: $count buffers on [dict size $targets] nets, $short shorter than 20 um left"
 
 # PLACEMENT AND CHANGED NETS
 set added [eco_added_instances $before]

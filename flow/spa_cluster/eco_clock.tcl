@@ -9,8 +9,10 @@
 # the tiles were clocked 20 to 90 ps early. Here every branch is balanced
 # again on extracted parasitics. A late branch loses delay buffers from the
 # end of its chain, an early one gets more beside its own pin, so only short
-# nets change. The first buffer of a chain stays, because its input is a
-# long net of the tree.
+# nets change. A late branch may lose every buffer of its chain. On
+# cluster-eco-5 the branch of clkbuf_leaf_7_core_clk_regs, with neighbour
+# registers on it, kept the first buffer of its chain at the end of a long
+# wire of the tree and failed port skew by 20.5 ps.
 source [file dirname [info script]]/../common/orfs_env.tcl
 source $::env(SCRIPTS_DIR)/load.tcl
 source [file dirname [info script]]/../common/eco_cells.tcl
@@ -84,6 +86,7 @@ proc head_name {head} {
 proc measure {insertion} {
   set arrivals [dict create]
   set ::skewed [dict create]
+  set ::members [dict create]
   set ::heads [dict create]
   set ::kinds [dict create]
   foreach pin [all_registers -clock core_clk -clock_pins] {
@@ -93,6 +96,7 @@ proc measure {insertion} {
     if {$head == "" || [root_net [$head getNet]] != "core_clk"} continue
     set name [head_name $head]
     dict set ::heads $name $head
+    dict lappend ::members $name $pin
     dict lappend arrivals $name [latest_rise $pin]
     if {[string match $::env(ECO_CLOCK_SKEW_PATTERN) [get_full_name [$pin instance]]]} {
       dict incr ::skewed $name
@@ -269,7 +273,7 @@ proc removable_pads {head} {
     incr count
     set net [[[$driver getInst] findITerm A] getNet]
   }
-  return [expr {max(0, $count - 1)}]
+  return $count
 }
 proc is_pad {inst} {
   set name [$inst getName]
@@ -319,8 +323,6 @@ proc remove_pads {head count} {
     if {$driver == "" || ![is_pad [$driver getInst]]} break
     set pad [$driver getInst]
     set input [[$pad findITerm A] getNet]
-    set above [driver_of $input]
-    if {$above == "" || ![is_pad [$above getInst]]} break
     foreach iterm [$net getITerms] {
       if {[$iterm getInst] == $pad} continue
       $iterm disconnect
@@ -337,12 +339,13 @@ proc remove_pads {head count} {
 set moves [dict create]
 set removed 0
 set added 0
-# USEFUL SKEW
+# USEFUL SKEW AT THE NEIGHBOUR REGISTERS
 # The neighbour registers take the east and west spill inputs, whose budget
 # counts from the mean arrival, and drive the tiles' spill_in pins. On
 # cluster-eco-3 the inputs missed setup by 71.5 ps while the paths on to the
 # tiles kept 45.2 ps, so a branch made mostly of these registers is clocked
-# later than the target by ECO_CLOCK_SKEW_PS.
+# later than the target by ECO_CLOCK_SKEW_PS. They are port registers, so
+# this and the branches' spread must stay within sign-off's port skew.
 set late [dict create]
 dict for {name count} $::skewed {
   if {[dict exists $heads $name] && 2 * $count > [dict get $::sizes $name]} {
@@ -375,6 +378,126 @@ dict for {name head} $heads {
   dict set moves $name $count
 }
 puts "Clock ECO: $removed delay buffers taken out, $added added"
+
+# USEFUL SKEW AT THE TILES AND DESTINATION REGISTERS
+# A tile launches its spills from registers at the late end of its own
+# tree, and the top's select to the destination register beside a far tile
+# takes most of the cycle. On cluster-eco-5 tile 0's spills to the
+# registers beside tiles 7, 0 and 6 missed by up to 158.6 ps, while the
+# paths into tile 0 and out of those registers kept 5 to 70 ps. Each tile's
+# pin and each destination register's clock gate (ECO_SKEW_GATE_PATTERN) is
+# therefore moved by half the difference between the worst setup slack of
+# the paths that its registers launch and of those that they capture, in
+# whole buffers, so that the two come out about equal. Two passes let the
+# tiles and the registers settle against each other. The new buffers' nets
+# have no parasitics yet, and their wires are short.
+#
+# The setup step speeds up paths with faster cells afterwards, so the worst
+# path on either side first takes the SLVT cells of the same size, as that
+# step would, until it has none left to swap. On a first run of this step
+# the paths into tile 0 read -61.0 ps before the setup step and +48.7 ps
+# after it, and the tile moved by one buffer only.
+# {slack pins} of the worst path, read at once, because the timer frees its
+# paths at the next search
+proc worst_path {args} {
+  set ends [find_timing_paths -path_delay max -group_path_count 1 {*}$args]
+  if {![llength $ends]} {
+    return [list 1e9 {}]
+  }
+  set end [lindex $ends 0]
+  return [list [expr {[$end slack] * 1e12}] [[$end path] pins]]
+}
+proc speed_up {pins} {
+  set count 0
+  foreach pin $pins {
+    if {[$pin is_top_level_port] || [sta::is_clock $pin]} continue
+    set inst [sta::sta_to_db_inst [$pin instance]]
+    set master [$inst getMaster]
+    if {[$master isBlock] || [regexp {^(S?DFF|SDF|ICG|DHL|DLL)} [$master getName]]} continue
+    if {![regsub {_ASAP7_75t_(R|L)$} [$master getName] {_ASAP7_75t_SL} faster]} continue
+    set faster [[ord::get_db] findMaster $faster]
+    if {$faster == "NULL"} continue
+    $inst swapMaster $faster
+    incr count
+  }
+  return $count
+}
+
+set skew_heads {}
+dict for {name head} $heads {
+  set kind [dict get $kinds $name]
+  if {$kind == "tile" || ($kind == "gate" && [string match $::env(ECO_SKEW_GATE_PATTERN) $name])} {
+    lappend skew_heads $name
+  }
+}
+set tile_pins [dict create]
+foreach pin [get_pins -hierarchical */core_clk] {
+  if {[[[$pin instance] cell] name] == "spa_tile"} {
+    dict set tile_pins [head_name [sta::sta_to_db_pin $pin]] $pin
+  }
+}
+set skew_moves [dict create]
+set skew_swaps 0
+for {set pass 0} {$pass < 2} {incr pass} {
+  foreach name $skew_heads {
+    set head [dict get $heads $name]
+    set kind [dict get $kinds $name]
+    if {$kind == "tile"} {
+      set outputs {}
+      set inputs {}
+      foreach port_pin [get_pins -of_objects [[dict get $tile_pins $name] instance]] {
+        set port [lindex [split [get_full_name $port_pin] /] end]
+        if {[string match spill_out_* $port] || [string match state_req_* $port]} {
+          lappend outputs $port_pin
+        } elseif {[string match spill_in_* $port] || [string match instr_* $port] \
+                    || [string match state_rsp_* $port] || $port == "core_rst_n"} {
+          lappend inputs $port_pin
+        }
+      }
+      set launch_args [list -through $outputs]
+      set capture_args [list -to $inputs]
+    } else {
+      set clock_pins [dict get $::members $name]
+      set launch_args [list -from $clock_pins]
+      set capture_args [list -to [lmap pin $clock_pins {$pin instance}]]
+    }
+    for {set round 0} {$round < 8} {incr round} {
+      set launched [worst_path {*}$launch_args]
+      set captured [worst_path {*}$capture_args]
+      set worse [expr {[lindex $launched 0] < [lindex $captured 0] ? $launched : $captured}]
+      if {[lindex $worse 0] > 0} break
+      set swapped [speed_up [lindex $worse 1]]
+      incr skew_swaps $swapped
+      if {!$swapped} break
+    }
+    set launched [lindex [worst_path {*}$launch_args] 0]
+    set captured [lindex [worst_path {*}$capture_args] 0]
+    if {$launched >= 1e9 || $captured >= 1e9} {
+      error "eco_clock: no timed path on one side of $name"
+    }
+    set step [expr {$kind == "tile" ? $tile_ps : $pad_ps}]
+    set done [expr {[dict exists $skew_moves $name] ? [dict get $skew_moves $name] : 0}]
+    set count [expr {int(round(($launched - $captured) / 2.0 / $step))}]
+    set count [expr {max(-$::env(ECO_SKEW_STEPS) - $done, min($::env(ECO_SKEW_STEPS) - $done, $count))}]
+    if {$count < 0} {
+      set count [expr {-[remove_pads $head [expr {-$count}]]}]
+      incr removed [expr {-$count}]
+    } elseif {$count > 0} {
+      set box [$head getBBox]
+      set y [expr {$kind == "tile" ? [$box yMin] - round(8.0 * $dbu) : [$box yMin]}]
+      set master [expr {$kind == "tile" ? $tile_master : $pad_master}]
+      dict set ::changed [[$head getNet] getName] 1
+      regsub -all {[^A-Za-z0-9]+} $name _ label
+      buffer_before $head $count clock_eco_skew_${pass}_$label [$box xMin] $y $master
+      incr added $count
+    }
+    dict set skew_moves $name [expr {$done + $count}]
+    dict set moves $name [expr {[dict get $moves $name] + $count}]
+    puts [format "Clock ECO: pass %d, %s launches at %.1f ps and captures at %.1f ps of setup slack, %+d buffers" \
+      $pass $name $launched $captured $count]
+  }
+}
+puts "Clock ECO: [llength $skew_heads] branches given useful skew, $skew_swaps cells swapped to SLVT on their paths"
 
 # Each branch's arrival on the routed top and the buffers that it gains
 # (negative: loses), in the reports folder.
