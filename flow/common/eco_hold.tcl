@@ -22,11 +22,45 @@ set setup_margin $::env(ECO_SETUP_MARGIN)
 
 # DELAY CELLS
 # Each round gives every pin still under the margin the smallest delay cell
-# whose rough delay at SS covers its miss, or the largest if none does. The
-# next round reads the pins again and takes what is left. Path slacks are
+# whose delay at FF covers its miss, or the largest if none does, and the
+# next round reads the pins again and takes what is left. The cell is paid
+# for from the setup slack with its delay at SS, about twice as long. The
+# libraries give 12, 19, 27 and 35 ps at FF and 25, 40, 56 and 73 ps at SS
+# at a light load, and on cluster-eco-6 an HB3 read 76.6 ps at SS on a
+# neighbour input's path, where the step had counted 35 ps. Path slacks are
 # read in seconds and pin slacks in the SDC's picoseconds.
 set delay_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
-set delay_ps {12 22 35 50}
+set delay_fast_ps {12 19 27 35}
+set delay_slow_ps {28 44 62 80}
+
+# SETUP IN THE OTHER MODE
+# A cell placed for a hold miss in shift mode also delays the functional
+# paths through its pin, whose setup the shift mode cannot see. The
+# functional step therefore writes the setup slack of every pin on its
+# paths within 200 ps of failing, and the shift step pays its cells from
+# the smaller of the two. On cluster-eco-6 a shift-mode cell on a
+# neighbour register's data pin added 56.3 ps to a functional path.
+set other_setup [dict create]
+if {$mode != "func"} {
+  set setup_file [open $::env(RESULTS_DIR)/eco_hold_func_setup.txt]
+  foreach line [split [read $setup_file] "\n"] {
+    if {[llength $line] == 2} {
+      dict set other_setup {*}$line
+    }
+  }
+  close $setup_file
+}
+proc setup_slack {pin} {
+  set slack [get_property $pin slack_max]
+  set name [get_full_name $pin]
+  if {[dict exists $::other_setup $name]} {
+    set other [dict get $::other_setup $name]
+    if {$slack eq "" || $other < $slack} {
+      set slack $other
+    }
+  }
+  return $slack
+}
 
 remove_fillers
 set before [eco_instance_names]
@@ -59,11 +93,11 @@ for {set round 0} {$round < $::env(ECO_HOLD_ROUNDS)} {incr round} {
     lassign $entry pin slack path_pins
     set need [expr {$margin - $slack}]
     set choice [lindex $delay_cells end]
-    set cost [lindex $delay_ps end]
-    foreach cell $delay_cells delay $delay_ps {
-      if {$delay >= $need} {
+    set cost [lindex $delay_slow_ps end]
+    foreach cell $delay_cells fast $delay_fast_ps slow $delay_slow_ps {
+      if {$fast >= $need} {
         set choice $cell
-        set cost $delay
+        set cost $slow
         break
       }
     }
@@ -74,14 +108,14 @@ for {set round 0} {$round < $::env(ECO_HOLD_ROUNDS)} {incr round} {
     foreach candidate $path_pins {
       if {[$candidate is_top_level_port] || [sta::is_clock $candidate]} break
       if {[get_property $candidate direction] != "input"} continue
-      set setup [get_property $candidate slack_max]
+      set setup [setup_slack $candidate]
       if {$setup eq "" || $setup >= $cost + $setup_margin} {
         set place $candidate
         break
       }
     }
     if {$place == ""} {
-      puts [format "Hold ECO ($mode): %s left, hold %.1f ps, setup %.1f ps" $name $slack [get_property $pin slack_max]]
+      puts [format "Hold ECO ($mode): %s left, hold %.1f ps, setup %.1f ps" $name $slack [setup_slack $pin]]
       incr skipped
       continue
     }
@@ -141,5 +175,25 @@ close $changed_file
 puts "Hold ECO ($mode): after, [llength $added] cells, $changed net ends to route"
 report_worst_slack -min
 report_worst_slack -max
+
+if {$mode == "func"} {
+  set pin_setup [dict create]
+  foreach end [find_timing_paths -path_delay max -slack_max 200 -group_path_count 1000000 -endpoint_path_count 10] {
+    set slack [expr {[$end slack] * 1e12}]
+    foreach pin [[$end path] pins] {
+      if {[$pin is_top_level_port] || [sta::is_clock $pin]} continue
+      set name [get_full_name $pin]
+      if {![dict exists $pin_setup $name] || $slack < [dict get $pin_setup $name]} {
+        dict set pin_setup $name $slack
+      }
+    }
+  }
+  set setup_file [open $::env(RESULTS_DIR)/eco_hold_func_setup.txt w]
+  dict for {name slack} $pin_setup {
+    puts $setup_file [list $name [format %.1f $slack]]
+  }
+  close $setup_file
+  puts "Hold ECO ($mode): setup slack of [dict size $pin_setup] pins written for the shift step"
+}
 
 write_db $::env(RESULTS_DIR)/$::env(ECO_HOLD_OUTPUT)

@@ -21,8 +21,8 @@ CLUSTER_ECO_SETUP_MARGIN ?= 10
 # 10 ps. A hold margin of 15 ps took 4,137 delay cells on a first run.
 CLUSTER_ECO_SWAP_MARGIN ?= 40
 CLUSTER_ECO_HOLD_MARGIN ?= 10
-# Each round gives a pin one delay cell sized on slow-corner delays, and the
-# misses are at the fast corner. Three rounds left a scan input of
+# Each round gives a pin one delay cell, and a miss that one cell does not
+# cover takes another in the next round. Three rounds left a scan input of
 # cluster-eco-3 at -35.5 ps at FF.
 CLUSTER_ECO_HOLD_ROUNDS ?= 5
 
