@@ -340,6 +340,11 @@ Open
   FF, 100 pins over the slew limit, port-register skew of 83.0 ps, and 44
   routing markers left by its ECO, whose shorts LVS finds as 12. Flat timing across both levels read
   -164.1 ps setup at SS and -24.2 ps hold at FF.
+- The top's ECO stage has changed since cluster-eco-5 and has not yet
+  finished a run. It moves the tiles' and the destination registers' clocks
+  by useful skew, so the next top's clock arrivals inside the cluster will
+  differ from the figures above. The port budgets still count from the mean
+  arrival at the registers.
 - The neighbour spill inputs need up to 25 ps more inside the cluster than
   the 560 ps budget leaves at SS (22 endpoints). Until that is closed, a
   chip that uses the whole budget on them does not meet timing at SS.

@@ -76,8 +76,8 @@ built again from synthesis on the host link fix, cluster-route-8, through
 its ECO stage at 5da3126), which is not signed off.
 
 - Setup misses by 158.6 ps at SS (457 endpoints; 367 from the tiles' spill
-  outputs to the destination registers beside other tiles). Hold passes at
-  SS and TT and misses by 18.3 ps at FF at 68 endpoints.
+  outputs to the destination registers, 326 of all the misses from tile 0).
+  Hold passes at SS and TT and misses by 18.3 ps at FF at 68 endpoints.
 - 100 pins are over the 320 ps slew limit at SS. Port-register skew is
   83.0 ps at SS against 62.5 ps, at the neighbour registers. Clock slew is
   within its limit.

@@ -845,6 +845,16 @@ commit whose files made the run.
      - 44 after pass 15 (51,024 after pass 0)
      - 11,475 (make metrics, taps included)
      - 5da3126
+   * - cluster-eco-6
+     - spa_cluster
+     - ECO of 6569c09 on cluster-route-8: useful skew at the tiles' pins and the destination registers' gates with 707 SLVT cells on their paths, 2,741 and 18 delay cells walked back along their paths, 97 slew buffers; last route stopped after eight of fifteen passes on 14 threads
+     - -64.1 core (flow, after the hold step)
+     - not read
+     - +10.0 (flow, after the hold step)
+     - 0 (cluster-grt-14)
+     - 1,729 after pass 7 (52,835 after pass 0), stopped
+     - not read
+     - 6569c09
 
 Records:
 
@@ -889,3 +899,6 @@ Records:
   routes of the top on the tile's tree-stage views.
 - ``rebuilt-top-eco.rst``: the ECO of the top rebuilt on the host link fix,
   the routed wires that extraction rewrote, and sign-off's groups on it.
+- ``top-eco-useful-skew.rst``: where cluster-eco-5 missed, the ECO's useful
+  skew at the tiles and destination registers and its hold cells on short
+  paths, the hold step's cell cost, and the run whose route was stopped.
