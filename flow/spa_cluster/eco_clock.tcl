@@ -477,7 +477,20 @@ for {set pass 0} {$pass < 2} {incr pass} {
     }
     set step [expr {$kind == "tile" ? $tile_ps : $pad_ps}]
     set done [expr {[dict exists $skew_moves $name] ? [dict get $skew_moves $name] : 0}]
-    set count [expr {int(round(($launched - $captured) / 2.0 / $step))}]
+    # A branch moves towards the balance of its two sides, but only as far as
+    # its worse side needs to reach the setup margin: every step also takes
+    # hold slack from the short paths on the other side. On cluster-eco-6,
+    # which moved every branch to the balance, destination 3 took two
+    # buffers with 0.8 ps of capture slack, tile 2 lost two with 16.2 ps of
+    # launch slack, and the hold step put 1,045 delay cells into the spine.
+    set balance [expr {int(round(($launched - $captured) / 2.0 / $step))}]
+    set worse [expr {min($launched, $captured)}]
+    if {$worse >= $::env(ECO_SETUP_MARGIN)} {
+      set count 0
+    } else {
+      set needed [expr {int(ceil(($::env(ECO_SETUP_MARGIN) - $worse) / $step))}]
+      set count [expr {$balance < 0 ? max($balance, -$needed) : min($balance, $needed)}]
+    }
     set count [expr {max(-$::env(ECO_SKEW_STEPS) - $done, min($::env(ECO_SKEW_STEPS) - $done, $count))}]
     if {$count < 0} {
       set count [expr {-[remove_pads $head [expr {-$count}]]}]
