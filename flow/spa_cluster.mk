@@ -181,6 +181,15 @@ spa_cluster-images: spa_cluster-place
 	QT_QPA_PLATFORM=offscreen \
 	  $(OPENROAD) -no_init -exit -gui flow/spa_cluster/images.tcl
 
+# The ECO route's markers where most of them stand (runs/images).
+.PHONY: spa_cluster-marker-image
+spa_cluster-marker-image: spa_cluster-eco
+	IMAGE_ODB=$(spa_cluster_eco_results)/6_final.odb \
+	IMAGE_DRC=$(spa_cluster_eco_reports)/eco_route_drc.rpt \
+	IMAGE_AREA="340 195 375 225" IMAGE_DIR=$(BUILD)/spa_cluster/images \
+	QT_QPA_PLATFORM=offscreen \
+	  $(OPENROAD) -no_init -exit -gui flow/spa_cluster/marker_image.tcl
+
 # HAND-OFF VIEWS
 # What chip integration receives: the routed cluster's GDS, abstract, timing
 # models at each corner, netlist, parasitics and constraints.
