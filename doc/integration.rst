@@ -334,19 +334,19 @@ What this means for the chip:
 Open
 ----
 
-- The cluster is not signed off. On the last routed top (cluster-eco-5),
-  sign-off read setup -158.6 ps at SS, most of it from the tiles' spill
-  outputs to the destination registers beside far tiles, hold -18.3 ps at
-  FF, 100 pins over the slew limit, port-register skew of 83.0 ps, and 44
-  routing markers left by its ECO, whose shorts LVS finds as 12. Flat timing across both levels read
-  -164.1 ps setup at SS and -24.2 ps hold at FF.
-- The top's ECO stage has changed since cluster-eco-5 and has not yet
-  finished a run. It moves the tiles' and the destination registers' clocks
-  by useful skew, so the next top's clock arrivals inside the cluster will
-  differ from the figures above. The port budgets still count from the mean
+- The cluster is not signed off. On the last routed top (cluster-eco-7),
+  sign-off read setup -75.6 ps at SS, at a clock gate's enable in the state
+  arbiter and on paths from the tiles' spill outputs to the destination
+  registers beside far tiles, hold -10.2 ps at FF, 104 pins over the slew
+  limit (mostly scan-enable pins), port-register skew of 86.7 ps, and 120
+  routing markers left by its ECO. Flat timing across both levels read
+  -75.6 ps setup at SS and -26.9 ps hold at FF.
+- The top's ECO stage moves the tiles' and the destination registers'
+  clocks by useful skew, so the top's clock arrivals inside the cluster
+  differ from branch to branch. The port budgets still count from the mean
   arrival at the registers.
-- The neighbour spill inputs need up to 25 ps more inside the cluster than
-  the 560 ps budget leaves at SS (22 endpoints). Until that is closed, a
+- The neighbour spill inputs need up to 28.5 ps more inside the cluster
+  than the 560 ps budget leaves at SS (39 endpoints on cluster-eco-7). Until that is closed, a
   chip that uses the whole budget on them does not meet timing at SS.
 - The SRAM views are typical only, so SRAM timing and power are estimates.
 - The hand-off views were last written from cluster-eco-4, which is not

@@ -71,23 +71,26 @@ awaiting the host.
 Known limits
 ------------
 
-The figures below are from the latest routed top, cluster-eco-5 (the top
+The figures below are from the latest routed top, cluster-eco-7 (the top
 built again from synthesis on the host link fix, cluster-route-8, through
-its ECO stage at 5da3126), which is not signed off.
+its ECO stage at b17b206), which is not signed off.
 
-- Setup misses by 158.6 ps at SS (457 endpoints; 367 from the tiles' spill
-  outputs to the destination registers, 326 of all the misses from tile 0).
-  Hold passes at SS and TT and misses by 18.3 ps at FF at 68 endpoints.
-- 100 pins are over the 320 ps slew limit at SS. Port-register skew is
-  83.0 ps at SS against 62.5 ps, at the neighbour registers. Clock slew is
-  within its limit.
-- Static IR drop passes at the top (VDD 1.11%, VSS 1.07%), and with the
-  tile's drop at 1.25 times the power reads 1.68% and 1.64% against 3%.
-- The ECO's route left 44 markers (15 shorts), so routing and DRC fail on
-  this top, and LVS finds 12 shorts among their nets. Sign-off's routing
-  check and DRC deck were not run on it.
-- Flat timing across both levels misses by 164.1 ps for setup at SS and by
-  24.2 ps for hold at FF.
+- Setup misses by 75.6 ps at SS (193 endpoints, -2.98 ns in all; the worst
+  at a clock gate's enable in the state arbiter, 114 from tile 0 to the
+  destination registers of 0, 6 and 7). Hold passes at SS and TT and misses
+  by 10.2 ps at FF at 28 endpoints.
+- 104 pins are over the 320 ps slew limit at SS, most of them scan-enable
+  pins. Port-register skew is 86.7 ps at SS against 62.5 ps, at the
+  neighbour registers. Clock slew is within its limit.
+- Static IR drop, measured on cluster-eco-5, passes at the top (VDD 1.11%,
+  VSS 1.07%), and with the tile's drop at 1.25 times the power reads 1.68%
+  and 1.64% against 3%.
+- The ECO's route left 120 markers (20 shorts), 113 of them at one spot of
+  the spine, so routing and DRC fail on this top. LVS finds 17 shorts,
+  and the five that it names lie at that spot. Sign-off's routing check
+  and DRC deck were not run on it.
+- Flat timing across both levels misses by 75.6 ps for setup at SS and by
+  26.9 ps for hold at FF.
 - The SRAM views are typical only, so SRAM timing carries 10% derates and
   SRAM power is an estimate. The 256x64 macros draw 2.58 to 2.66 mW from
   their Liberty alone, over the plan's 2 mW, and are counted at that figure.

@@ -855,6 +855,16 @@ commit whose files made the run.
      - 1,729 after pass 7 (52,835 after pass 0), stopped
      - not read
      - 6569c09
+   * - cluster-eco-7
+     - spa_cluster
+     - ECO of b17b206 on cluster-route-8: useful skew bounded by the setup margin (tiles -2 to +1 buffers, destination gates 0 to +4), 707 SLVT cells on their paths, 2,624 and 15 delay cells (964 in the spine), 97 slew buffers, every signal net routed again with the clock nets held (3 h 36 min on 14 threads); judged by ``signoff run`` in groups
+     - -75.6 core (sign-off)
+     - -2.977 (sign-off)
+     - -10.2 FF, SS and TT pass (sign-off)
+     - 0 (cluster-grt-14)
+     - 120 after pass 15 (53,701 after pass 0), 113 at one spot of the spine
+     - 11,571 (make metrics, taps included)
+     - b17b206
 
 Records:
 
@@ -901,4 +911,5 @@ Records:
   the routed wires that extraction rewrote, and sign-off's groups on it.
 - ``top-eco-useful-skew.rst``: where cluster-eco-5 missed, the ECO's useful
   skew at the tiles and destination registers and its hold cells on short
-  paths, the hold step's cell cost, and the run whose route was stopped.
+  paths, the hold step's cell cost, the run whose route was stopped, and
+  cluster-eco-7, whose moves are bounded by the setup margin.

@@ -9,11 +9,11 @@ spa_cluster,core_area_um2,472287
 spa_cluster,die_area_um2,475441
 spa_cluster,excepted_endpoints,648
 spa_cluster,exceptions,18
-spa_cluster,hold_slack_ns,-0.018316
+spa_cluster,hold_slack_ns,-0.010192
 spa_cluster,max_delays_ns,12.85
 spa_cluster,period_ns,1.25
 spa_cluster,power_mw,233.677
-spa_cluster,setup_slack_ns,-0.158606
+spa_cluster,setup_slack_ns,-0.075628
 spa_cluster,synth_cells,36320
 spa_cluster,timed_endpoints,47408
 spa_tile,bench_slice_ops_per_cycle,128

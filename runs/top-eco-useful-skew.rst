@@ -2,13 +2,16 @@ Useful skew at the tiles and hold cells on short paths
 ======================================================
 
 cluster-eco-5 left the rebuilt top further from sign-off than cluster-eco-4
-in setup, hold, slew, port skew and LVS. We read its misses on sign-off's
-own timing inputs, changed the ECO stage's clock, hold and slew steps, and
-ran the stage again on the same routed top (cluster-route-8, RTL of
+in setup, hold, slew, port skew and LVS. Its misses were read on
+sign-off's own timing inputs, the ECO stage's clock, hold and slew steps
+were changed, and the stage ran again on the same routed top (cluster-route-8, RTL of
 2551227) as cluster-eco-6, flow of 6569c09. Its last route did not converge
 and was stopped after eight of its fifteen passes, so cluster-eco-6 has no
-final netlist and was not judged by sign-off. cluster-eco-5 stays the
-latest finished top.
+final netlist and was not judged by sign-off. With the hold step's cost
+changed (9ca2e8a) and the useful skew bounded by the setup margin
+(b17b206), the stage ran to the end as cluster-eco-7, which sign-off judged
+in groups. It meets cluster-eco-4's worst setup, total setup and hold, but
+not its setup endpoint count, slew, port skew or route markers.
 
 Where cluster-eco-5 missed
 --------------------------
@@ -158,9 +161,133 @@ about 990 cells, so the next run must also keep the useful skew from
 turning so many near paths into hold misses, for example by fewer buffers a
 tile or a hold margin of 8 ps, and judge that before its last route.
 
+Moves bounded by the setup margin (cluster-eco-7)
+-------------------------------------------------
+
+On cluster-eco-6 the clock step had moved every branch to the balance of its
+two sides, even where the worse side already had slack: tile 2 lost two
+buffers with 16.2 ps of launch slack, tiles 3 and 5 and destination 5 gained
+one with 34.2, 19.0 and 5.5 ps, and destination 3 two with 0.8 ps. A step
+of skew buys no setup there but takes hold slack from the short paths on
+the other side. From b17b206 a branch moves towards the balance only as far
+as its worse side needs to reach the setup margin (10 ps), and not at all
+when it has it. cluster-eco-7 is the whole ECO stage of b17b206 on the same
+routed top (cluster-route-8).
+
+The tiles then moved by -2 to +1 buffers (tiles 2, 3 and 5 not at all) and
+the destination registers' gates by 0 to +4 (destination 3 by +1, 6 by
++2). Before the last route, timed by the sign-off SDC and libraries at SS on
+the hold step's database and the parasitics of its functional step:
+
+=================================== ================ ================
+Before the last route, SS           cluster-eco-6,   cluster-eco-7
+                                    changed step
+=================================== ================ ================
+setup, worst                        -64.0 ps         -70.0 ps
+setup, the path into the read gate  -64.0 ps         -70.0 ps
+  of ``u_state``
+setup, worst of the others          -25.3 ps         -15.9 ps
+endpoints missing setup             46               37
+setup misses in all                 -0.46 ns         -0.33 ns
+delay cells, functional / shift     2,654 / 10       2,624 / 15
+delay cells in the spine            988              964
+=================================== ================ ================
+
+The worst endpoint is the enable of ``u_state/u_gate_read``'s clock gate,
+whose clock pin is reached 243 ps before the register that launches into it
+(282 ps on cluster-eco-6); no skew move reaches it. The bounded moves
+changed the spine's delay cells little. Of the 343 cells
+between 0 and 100 um, 259 lead to the register beside tile 0 (195 to its
+input multiplexers, 64 to its data pins) and 82 to the west output
+register, most in chains of two or three HB4 cells on tile 0's spill data.
+That register's gate took four buffers (108 ps at SS) for the select path
+from tile 0's tag, which runs through decode logic of the spine placed away
+from it (four wire buffers, 165 ps) and a fanout tree to its 73 registers.
+Its data bits from the tile beside it are the short paths that the skew
+turns into hold misses.
+
+The last route, on 14 threads, read 53,701, 21,940, 21,005, 6,250, 3,412,
+2,545, 2,075, 1,747, 1,430, 934, 669, 519, 411, 360, 298 and 120 markers
+after its passes, in 3 h 36 min: about as cluster-eco-6's up to pass 7, and
+120 at the end against cluster-eco-5's 44. 113 of the 120 stand in one spot
+of the spine, 11 by 14 um at (352 to 363, 203 to 217) um, among 55 nets of
+the register beside tile 2 and the spill network (45 end-of-line keep-out,
+26 rechecks, 20 shorts, 16 spacing, 11 end-of-line spacing, 2 cut spacing;
+53 on M2, 31 on M3, 27 on M4). The picture
+(``make spa_cluster-marker-image``, ``runs/images/spa_cluster_eco_markers.png``)
+shows that spot with the markers' nets highlighted.
+
+.. image:: images/spa_cluster_eco_markers.png
+   :width: 640
+
+``signoff run`` judged cluster-eco-7 group by group, each with its own
+``--out``:
+
+=================================== ================ ================ ================
+Sign-off figure                     cluster-eco-4    cluster-eco-5    cluster-eco-7
+=================================== ================ ================ ================
+setup at SS, func                   -95.8 ps         -158.6 ps        -75.6 ps
+endpoints missing setup             172              457              193
+setup misses in all                 -3.2 ns          -22.3 ns         -2.98 ns
+hold at FF, func and shift          -13.2 ps         -18.3 ps (68)    -10.2 ps (28)
+pins over the slew limit, SS        71               100              104 (worst
+                                                                      514.1 ps)
+port-register skew, SS / TT / FF    met              83.0 / 86.9 /    86.7 / 95.1 /
+                                                     88.0 ps          98.9 ps
+ECO route markers                   52               44               120
+LVS shorts                          4                12               17
+flat timing, SS setup / FF hold     -94.7 / -13.2 ps -164.1 / -24.2   -75.6 / -26.9
+                                                     ps               ps
+=================================== ================ ================ ================
+
+The cluster-eco-4 column is the figures that the project stated for that top.
+Equivalence, the RTL match, structure, crossings, size and the gate-level
+runs (24 of 24) pass on cluster-eco-7's final netlist, the scan simulation
+shifts all 48 chains, and the four-state and power-up checks (91 of 91)
+pass.
+
+Setup now misses at 193 endpoints. The worst is the enable of
+``u_state/u_gate_read``'s clock gate (-75.6 ps from ``u_core_reset``,
+-69.5 ps from ``u_state``'s own registers); then tile 6 and tile 7 to the
+west output register (25 endpoints, -54.1 ps), tile 1 to the register of 2
+(6, -43.1 ps), tile 0 to the registers of 0, 6 and 7 (114, -42.9 ps) and
+the west neighbour input to the neighbour register of 1 (29, -28.5 ps).
+Hold at FF misses at 28 endpoints, 19 of them inside the host link (-8.7
+ps). Flat timing reads hold -26.9 ps at FF in func, worse than the
+hierarchical -10.2 ps; its worst path was not read.
+
+The slew misses are almost all scan-enable pins (``u_state``'s read
+registers, the request registers of port 4 and the neighbour registers of
+6 and 7, 480 to 514 ps). The ECO's steps time the functional mode with scan
+enable held at 0 by case analysis, so their timer most likely sees no slew
+on those nets, while sign-off reports it; this was reasoned from the
+constraints and not yet tried. Port skew fails at the neighbour registers
+of 0 and 2, which the clock step clocks 40 ps late: 15 of 751 port
+registers are over.
+
+So cluster-eco-7 meets cluster-eco-4's worst setup, total setup and hold,
+but not its setup endpoint count, slew, port skew or route markers.
+
 Not run
 -------
 
-Sign-off, the project's checks and LVS were not run on cluster-eco-6, which
-has no final netlist. The figures of the README and of the notes are those
-of cluster-eco-5.
+LVS ran alone after the other groups. The five shorts that it names, one
+of them from VDD to ``tile_in_data[167]``, lie at the route's marker spot.
+
+Sign-off's routing check and DRC deck were not run on cluster-eco-7: the
+route's 120 markers already fail them. The layout groups (grid, power, IR,
+levels, goals) and the idle and SRAM power checks were still running when
+this record was written, so the README keeps cluster-eco-5's figures for
+them.
+
+Next
+----
+
+- Fewer delay cells at the marker spot: the register beside tile 2 and the
+  one beside tile 0 take their useful skew for select paths whose decode
+  logic stands away from them; placing that logic beside its register, or
+  speeding the select path, would let them keep their clocks.
+- The slew step with scan enable free, so that it sees the scan-enable
+  nets that sign-off reports.
+- The clock gate of ``u_state/u_gate_read``: its enable path starts about
+  250 ps later in the clock tree than its clock pin.
