@@ -258,12 +258,15 @@ hierarchical -10.2 ps; its worst path was not read.
 
 The slew misses are almost all scan-enable pins (``u_state``'s read
 registers, the request registers of port 4 and the neighbour registers of
-6 and 7, 480 to 514 ps). The ECO's steps time the functional mode with scan
-enable held at 0 by case analysis, so their timer most likely sees no slew
-on those nets, while sign-off reports it; this was reasoned from the
-constraints and not yet tried. Port skew fails at the neighbour registers
-of 0 and 2, which the clock step clocks 40 ps late: 15 of 751 port
-registers are over.
+6 and 7, 480 to 514 ps). Read on the final database and SPEF with the
+sign-off SDC, the worst of them share one net of 94 loads, spread from the
+request registers to the neighbour registers of 6 and 7 and driven by one
+BUFx24, and OpenSTA reports the same 104 pins whether scan enable is held
+by case analysis or not. The slew step's split, one buffer halfway to a
+net's far loads, left that net with its 94 loads over the limit.
+
+Port skew fails at the neighbour registers of 0 and 2, which the clock
+step clocks 40 ps late: 15 of 751 port registers are over.
 
 So cluster-eco-7 meets cluster-eco-4's worst setup, total setup and hold,
 but not its setup endpoint count, slew, port skew or route markers.
@@ -287,7 +290,7 @@ Next
   one beside tile 0 take their useful skew for select paths whose decode
   logic stands away from them; placing that logic beside its register, or
   speeding the select path, would let them keep their clocks.
-- The slew step with scan enable free, so that it sees the scan-enable
-  nets that sign-off reports.
+- The slew step: a buffer for each group of a high-fanout net's loads, as
+  the clock step gives clock pins, in place of one split halfway along it.
 - The clock gate of ``u_state/u_gate_read``: its enable path starts about
   250 ps later in the clock tree than its clock pin.
