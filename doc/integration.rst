@@ -100,9 +100,9 @@ to them.
 Drop                                  Limit   VDD           VSS           Run
 ===================================== ======= ============= ============= ================================
 tile, its pins to its cells           0.4%    0.228%        0.248%        tile-eco-2, tile-functional-eco-4
-top, pads to tile pins and top cells  2.0%    1.11%         1.07%         sign-off on cluster-eco-5
+top, pads to tile pins and top cells  2.0%    1.12%         1.07%         sign-off on cluster-eco-7
 both levels at 1.25 times the power   3%      1.68%         1.64%         ``make spa_cluster-ir-maps`` on
-                                                                          cluster-eco-5
+                                                                          cluster-eco-7
 ===================================== ======= ============= ============= ================================
 
 So VDD leaves 1.32 points of the 3% to the chip and VSS 1.36 points. The

@@ -82,9 +82,8 @@ its ECO stage at b17b206), which is not signed off.
 - 104 pins are over the 320 ps slew limit at SS, most of them scan-enable
   pins. Port-register skew is 86.7 ps at SS against 62.5 ps, at the
   neighbour registers. Clock slew is within its limit.
-- Static IR drop, measured on cluster-eco-5, passes at the top (VDD 1.11%,
-  VSS 1.07%), and with the tile's drop at 1.25 times the power reads 1.68%
-  and 1.64% against 3%.
+- Static IR drop passes at the top (VDD 1.12%, VSS 1.07%), and with the
+  tile's drop at 1.25 times the power reads 1.68% and 1.64% against 3%.
 - The ECO's route left 120 markers (20 shorts), 113 of them at one spot of
   the spine, so routing and DRC fail on this top. LVS finds 17 shorts,
   and the five that it names lie at that spot. Sign-off's routing check

@@ -4,7 +4,7 @@ spa_cluster,bench_idle_start_ns,1638.75
 spa_cluster,bench_slice_ops_per_cycle,128
 spa_cluster,bench_steady_end_ns,4776.25
 spa_cluster,bench_steady_start_ns,3496.25
-spa_cluster,cell_area_um2,10324.5
+spa_cluster,cell_area_um2,10420.1
 spa_cluster,core_area_um2,472287
 spa_cluster,die_area_um2,475441
 spa_cluster,excepted_endpoints,648
@@ -12,7 +12,7 @@ spa_cluster,exceptions,18
 spa_cluster,hold_slack_ns,-0.010192
 spa_cluster,max_delays_ns,12.85
 spa_cluster,period_ns,1.25
-spa_cluster,power_mw,233.677
+spa_cluster,power_mw,233.932
 spa_cluster,setup_slack_ns,-0.075628
 spa_cluster,synth_cells,36320
 spa_cluster,timed_endpoints,47408
