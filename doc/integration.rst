@@ -67,24 +67,24 @@ with the bump rows. The IR analysis feeds each rail at twelve points on the
 M9 straps under each pad.
 
 Power at TT in the power-virus workload, on the routed top after its ECO
-(cluster-eco-5):
+(cluster-eco-7):
 
 ======================================= ==================== ===============================
 Figure                                  Value                Run
 ======================================= ==================== ===============================
-cluster, sustained                      233.7 mW             sign-off on cluster-eco-5
+cluster, sustained                      233.9 mW             sign-off on cluster-eco-7
 cluster at 1.25 times, the IR basis     292 mW               derived from the above
 tile standard cells, each of eight      12.31 mW             tile-functional-eco-6
-top standard cells                      44.0 mW              ``make spa_cluster-idle-power``
-                                                             on cluster-eco-5
+top standard cells                      44.3 mW              ``make spa_cluster-idle-power``
+                                                             on cluster-eco-7
 SRAMs, each 256x256 / each 256x64       5.02 to 5.05 mW /    ``make spa_cluster-sram-power``
-                                        2.58 to 2.66 mW      on cluster-eco-5
-idle to sustained, standard cells       5.61% (top 14.25%,   ``make spa_cluster-idle-power``
-                                        tile 1.75%)          on cluster-eco-5
+                                        2.59 to 2.67 mW      on cluster-eco-7
+idle to sustained, standard cells       5.43% (top 13.62%,   ``make spa_cluster-idle-power``
+                                        tile 1.75%)          on cluster-eco-7
 ======================================= ==================== ===============================
 
 Idle is the bench's ``idle`` run: clocks running, every tile halted awaiting
-the host. Its standard-cell power comes to 8.0 mW (top 6.3 mW, tiles
+the host. Its standard-cell power comes to 7.8 mW (top 6.0 mW, tiles
 8 x 0.216 mW). SRAM power in idle was not measured. On the same top,
 97.11% of the cluster's flops are behind a clock gate (``make metrics``):
 99.87% in a tile and 89.5% in the top, whose neighbour registers have no

@@ -91,7 +91,7 @@ its ECO stage at b17b206), which is not signed off.
 - Flat timing across both levels misses by 75.6 ps for setup at SS and by
   26.9 ps for hold at FF.
 - The SRAM views are typical only, so SRAM timing carries 10% derates and
-  SRAM power is an estimate. The 256x64 macros draw 2.58 to 2.66 mW from
+  SRAM power is an estimate. The 256x64 macros draw 2.59 to 2.67 mW from
   their Liberty alone, over the plan's 2 mW, and are counted at that figure.
 - The SDCs read ``/opt/signoff/sdc.tcl`` to count port budgets from the mean
   clock arrival, so they do not read in a tool set without that file.
